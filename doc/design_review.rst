@@ -1,0 +1,181 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part
+in it. They worked concrete cases through it and recomputed its budgets, and
+only faults shown by a failing case are kept. Each fault changed the plan, and
+*Telde-RTX specification* holds the result. DR-1 to DR-11 come from that
+review. DR-12 to DR-16 were found in later work on the plan and are kept in
+the same form. A status of
+planned means that the covering test or run has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 25 22 10
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - QPs 0, 4, 8, 12, 16 (all bank 0) in consecutive cycles. Bank 0 is read
+       every cycle, the buffered write for QP 0 never drains and QP 4's
+       result overwrites it. With QPs 0, 4, 1, 2, 0 the second QP 0 skips
+       its read for a buffered word that is replaced before it reaches C.
+     - high
+     - same-bank hold at I1, read skipped only on a match among the three
+       previous issues and served from X, W1 or W2, buffer word taken at C
+       when it holds the row
+     - pipeline model. Bench cases 0, 4, 8, 12, 16 and 0, 4, 1, 2, 0 and
+       0, 1, 4, 2, 0.
+     - planned
+   * - DR-2
+     - A send then an ACK for QP 0, then QP 1 and QP 4. The ACK's buffered
+       write replaces the send's with its own enables, and the WR record is
+       never written.
+     - medium
+     - a replacing write ORs the write enables
+     - pipeline model. Bench case of that sequence, then QP 0 read from
+       memory.
+     - planned
+   * - DR-3
+     - NAKs for 64 or 256 QPs, each with four WRs and its first packet lost,
+       sends held valid. Continuations outrun the queue and are dropped, or,
+       with simple credits, a queue full of continuations blocks the ACK
+       source.
+     - high
+     - ACK, timer and continuation events issue only with a reserved queue
+       entry, which a continuation reuses
+     - bench NAK burst over many QPs with all sources valid, each lost
+       packet resent once. Protocol model deadlock check.
+     - planned
+   * - DR-4
+     - QP 7 sends one packet, ACKed within T. The timer then retransmits a
+       PSN that was never sent and counts retries until the QP fails. A QP
+       that recovers many times also reaches the limit.
+     - medium
+     - timer event on an idle or not open QP only clears progress, without
+       re-arming. Base advance clears the retry count.
+     - bench cases of an idle QP over several timeouts and of a QP that
+       recovers more often than the retry limit
+     - planned
+   * - DR-5
+     - WR A holds PSNs 100 to 107, WR B 108 to 115, base 100, fatal NAK
+       for 110. A completes DONE and B FATAL, but one event has one
+       completion status.
+     - medium
+     - the fatal NAK completes the acknowledged WRs, and a continuation puts
+       the QP in error and completes the rest
+     - bench case of that sequence
+     - planned
+   * - DR-6
+     - A toggle handshake with one domain reset alone. ``rst_n`` replays the
+       last request or reports a write as done, and ``ring_rst_n`` lets the
+       clk side access address 0.
+     - medium
+     - four-phase handshake. Each side sees the other's reset, drops its
+       state and ends a pending access with ERROR.
+     - bench runs of each reset alone and both together, at minimum length,
+       in each cycle of an access, from a random state
+     - planned
+   * - DR-7
+     - Accesses to the node every two ring cycles against a handshake of
+       about three. The ring cannot wait, so an access is lost or
+       overwritten.
+     - medium
+     - one pending access, later arrivals answered BUSY
+     - bench case of back-to-back accesses to the node
+     - planned
+   * - DR-8
+     - The first context loop (bypass, base decoder, range merge,
+       trailing-ones prefix, wrap combine, encoder, select) counts to about
+       918 ps in SLVT against about 995 ps at placement. The OCV allowance
+       was too small.
+     - high
+     - at most 22 SLVT levels, base carried as a thermometer, upper base
+       bits carry-selected, WR retirement from the scan mask
+     - placed timing at SS, loop path reported by stage, 120 ps margin met
+     - planned
+   * - DR-9
+     - The clock port driver adds about 31 ps, so 31 + 120 + 40 + 190 =
+       381 ps of insertion delay against 350.
+     - medium
+     - leaves held to 160 ps, at most three buffer levels under a gate
+     - insertion and skew check on the clock-tree run
+     - planned
+   * - DR-10
+     - Macro clocks 50 ps early leave 30 ps of the 80 ps skew for 8,500
+       registers, and the offset shrinks to about 31 ps at FF where it is
+       needed.
+     - medium
+     - no deliberate offset. Skew over all sinks including macro pins, macro
+       hold met with delay cells.
+     - skew check over all sinks at SS and FF, hold-cell count in the run
+       record
+     - planned
+   * - DR-11
+     - Each register-file FIFO costs two cycles, so ACK to retransmit takes
+       12 cycles against 11. The grant queue leaves no reserve stage.
+     - medium
+     - every FIFO and output queue passed by a register path while empty
+     - goals ``bench_ack_to_rtx_cycles`` and ``bench_send_to_grant_cycles``,
+       bench case that fills and drains both FIFOs
+     - planned
+   * - DR-12
+     - All 22 queue entries hold timer events while ``rtx_ready`` is low.
+       Each needs a second free entry to issue, and nothing in flight can
+       free one, so ACK and timeout processing stop for good.
+     - high
+     - an event leaving the queue keeps its entry as its reservation until
+       G2, and the fire mask loads only free entries
+     - pipeline model, bench run ``test=queue``
+     - planned
+   * - DR-13
+     - Base 126, next 140, ACK for 130 clears bits 126, 127, 0 and 1. Old
+       thermometer AND NOT cleared is empty, but base 130 needs bits 2 to
+       127. An ACK for 134 in the next cycle takes the wrong mask through
+       the bypass.
+     - high
+     - old OR NOT cleared when the scan clears bit W-1, else old AND NOT
+       cleared, within the loop budget
+     - bench run ``test=wrap``
+     - planned
+   * - DR-14
+     - Sends for banks 0, 1, 2, 3 and ACKs for other QPs in the same bank
+       order. Round robin holds each ACK behind the send to its bank, giving
+       two events in three cycles (667 permille).
+     - medium
+     - bank-aware arbitration issues an eligible event from another source
+       and gives the held source priority next
+     - aligned phase of ``test=workload`` (``FIGURE event_rate_permille``)
+     - planned
+   * - DR-15
+     - Depth 96: PSN 0xFFFFC0 and PSN 0 both map to bit 0. A SACK for 0 to
+       5 sets the bits of lost packets 0xFFFFC0 to 0xFFFFC5 and base passes
+       them.
+     - medium
+     - ``WINDOW_DEPTH`` 64 or 128 only, checked at elaboration
+     - elaboration check, ``test=wrap``. The protocol model shows the
+       aliasing at a depth that does not divide 2^24.
+     - planned
+   * - DR-16
+     - In capture, ``test_mode`` is 1 and ``scan_en`` 0, and the ring
+       registers run on ``clk``. Paths between ring and core registers are
+       synchronous but ``func`` treats them as asynchronous and ``shift``
+       held ``scan_en`` at 1, so no mode timed them.
+     - medium
+     - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free,
+       so shift and capture paths are both timed at 10 ns, hold included
+     - shift-mode timing of the sign-off run
+     - planned
+
+The review also checked the following and found no fault: area and outline,
+row and channel widths, routing tracks across the channels with M6 and M7
+over the macros, pins per edge, the macro read path, the trunk speed, the
+24-bit PSN wrap and serial compares, the progress bit against a racing ACK,
+the init sweep, both resets together, the ring and shift port budgets, the
+loop bypass at distances one and two, the event word widths and static IR
+drop.
