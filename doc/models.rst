@@ -1,0 +1,419 @@
+=============
+Murphi models
+=============
+
+The retransmission protocol and the context pipeline that carries it are
+model-checked with Murphi. The models are in ``model/`` and are checked with
+Rumur, the Debian package ``rumur``. Three models are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - file
+     - contents
+   * - ``protocol.m``
+     - one QP of the engine at the level of its event semantics, a lossy and
+       reordering network, the receiving peer and the application
+   * - ``pipeline.m``
+     - the context pipeline cycle by cycle, with its bank schedule, write
+       buffer, bypass and timer event queue
+   * - ``arbiter.m``
+     - the arbitration of the three sources at I1
+
+``make model`` at the top, or ``make -C model``, generates the C verifiers in
+``/var/cache/telde_rtx/model`` (variable ``BUILD``), compiles them with
+``gcc -O2 -mcx16``, runs them on two threads and then makes the
+counterexample runs described below. A run passes only when its log ends with
+``No error found``, and a counterexample run passes only when the verifier
+fails with the expected message. A missing ``rumur`` fails the target. The
+protocol and pipeline models declare cover properties, and Rumur reports a
+cover that is never hit as an error, so a model that no longer reaches its
+interesting states fails. ``make -C model drain`` adds the drain property to
+the protocol model, which takes about as long again and is therefore kept out
+of the default target. None of this runs in CI.
+
+Protocol model
+==============
+
+The engine holds the context of one QP and applies the events of
+*Telde-RTX specification*, sections *Send requests* to *Continuations*, each
+as one atomic step. The timer event queue holds the continuations in order,
+and an ACK or timer event is taken only while the queue has a free entry for
+its possible continuation, as the reservation rule gives. The timer fires at
+any time while it is armed, so every order of timeouts against
+acknowledgements is covered.
+
+The network keeps data packets and acknowledgements apart. Either kind can be
+lost at any time, and acknowledgements are taken in any order. The receiving
+peer delivers packets in PSN order and keeps packets that arrive early. It
+answers an in-order packet with an ACK, or with a SACK while later packets
+are still held, an early packet with a NAK or with a SACK of the held run
+that contains it, and a duplicate with an ACK. While the application is
+active it may send a FATAL_NAK, and another only if the first was lost. The
+application sends WRs of one or two packets, opens the QP at any initial PSN,
+closes it, and may stop making requests for good.
+
+.. list-table:: Size
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - constant
+     - value
+     - meaning
+   * - ``PSN_MODULUS``
+     - 8
+     - 3-bit PSNs, so the window wraps past PSN 0
+   * - ``WINDOW_DEPTH``
+     - 4
+     - bitmap bits and packets in flight
+   * - ``WR_SLOTS``
+     - 2
+     - WR records of the QP
+   * - ``MAX_PACKETS``
+     - 2
+     - packets of one WR
+   * - ``MAX_RETRIES``
+     - 1
+     - the retry limit
+   * - ``DATA_CAPACITY``
+     - 1
+     - data packets in flight
+   * - ``ACK_CAPACITY``
+     - 2
+     - acknowledgements in flight
+   * - ``CONTINUATION_CAPACITY``
+     - 2
+     - timer event queue entries for continuations
+
+Two WRs of two packets fill the window, a run from base meets a WR boundary,
+and two acknowledgements can cross. Each limit was cut to keep the run under
+five minutes, and the cuts are listed under *What the models leave out*.
+
+Messages each state may see
+---------------------------
+
+A message that its receiver does not expect is an error of the model, not a
+dropped message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 31 31
+
+   * - message
+     - QP OPEN
+     - QP CLOSED or ERROR
+   * - ACK, NAK, SACK or FATAL_NAK with P in [base, next]
+     - applied
+     - does not occur, because closing or failing the QP empties the network
+   * - the same with P before base
+     - does not occur, because the model rewrites a stale P to base
+     - does not occur
+   * - the same with P after next
+     - error
+     - does not occur
+   * - SACK with a PSN at or after next in [F, L], or F after L
+     - error
+     - does not occur
+   * - timer event
+     - applied
+     - progress cleared, no other effect
+   * - RTX or FATAL continuation
+     - applied
+     - applied, which for RTX does nothing
+   * - send, open or close request
+     - applied
+     - applied
+   * - data packet at the peer, PSN before next
+     - delivered, held or answered as a duplicate
+     - does not occur
+   * - data packet at the peer, PSN at or after next
+     - error
+     - does not occur
+
+Checks
+------
+
+The context checks are assertions made after every engine event. They depend
+only on the engine and on what the peer holds, which only grows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - order
+     - Base never passes a PSN that the peer has not received. A bitmap bit is
+       set only for a packet the peer holds, bits outside [base, next) are
+       zero, and base is the first hole. The peer receives no PSN at or after
+       next and delivers every PSN once, in order.
+   * - completions
+     - WRs complete in posting order, and the completion names the newest of
+       them. A WR completes DONE only when the peer has all its packets, and
+       FATAL only after a FATAL_NAK of the current incarnation. A FATAL
+       continuation ends only a QP whose peer sent a FATAL_NAK.
+   * - data
+     - Every retransmit command names a WR that is outstanding in the
+       application's own record, its offset is the start PSN less that WR's
+       first PSN, and the run stays inside the WR.
+   * - context
+     - next - base never exceeds W. WR count is 0 exactly when base equals
+       next. The WR records are contiguous, the oldest holds base and the
+       newest ends at next. An open QP with packets outstanding has its timer
+       armed. A continuation is posted only into a reserved entry.
+   * - deadlock
+     - Once the application stops, every state has an enabled rule except
+       the quiescent one, in which the QP is closed, failed or has nothing
+       outstanding, the network is empty, no continuation waits and the timer
+       is disarmed.
+   * - drain (``make -C model drain``)
+     - From every state, a state is reachable in which the application has
+       stopped, no continuation waits and the QP has nothing outstanding or
+       is not open.
+
+Abstractions
+------------
+
+A PSN that falls behind base is rewritten. The cumulative PSN of a waiting
+acknowledgement becomes base, the stale part of a SACK range is dropped, an
+ACK at base is dropped as lost because it can no longer change anything, and
+an RTX continuation whose resume PSN is passed becomes one that does nothing.
+Each rewritten message has the same effect on the engine as the original, and
+the dropped ACK the same as its loss. This keeps 3-bit PSNs unambiguous,
+which the 2^23 half range does for the 24-bit PSN. For the same
+reason packets behind the peer's expected PSN are kept only as a count of
+duplicates. With nothing outstanding the timer and the progress bit have no
+effect until the next send arms and clears them, so they are cleared at once.
+The application numbers its WRs modulo 2 and restarts at each OPEN.
+
+Pipeline model
+==============
+
+The model follows *Telde-RTX specification*, section *Bank schedule and
+bypass*, and the timer event queue of section *Event intake*. QPs 0 and 4 are
+in bank 0 and QP 1 in bank 1, the smallest case in which same-bank conflicts
+and bypasses meet. An event issued at edge n is in I1 at n, its bank samples
+the address at n+1, and it is in C at n+2, X at n+3, W1 at n+4 and W2 at
+n+5. G1 and G2 run beside W1 and W2. At every edge the model does the
+following.
+
+1. I1 issues an event from a source or nothing. An event for a different QP
+   of the same bank as the event in I1 is not issued. The read is skipped
+   when the QP matches the event in I1, R or C, at distance 1, 2 or 3.
+2. The bank of the event in I1 is read when its read is not skipped.
+3. The write buffer is written to its bank unless that bank is being read.
+4. The result in the X register is written to its bank unless the bank is
+   being read or takes the buffered write. It then goes into the buffer,
+   which must be empty or draining at this edge.
+5. C takes the macro data, or the whole buffered word when the buffer holds
+   its row, and X takes its operands from C or from the X register, W1 or W2
+   by the distance.
+6. An event leaving G2 turns its reserved entry into a queued continuation
+   or frees it. The fire mask loads a timer event into a free entry.
+
+The context itself is not modelled. Each copy of each macro word (context,
+bitmap, WR) in the banks, the write buffer and the pipeline registers carries
+a flag that is true while it is the latest version of that word. When an
+event passes X, the flags of every other copy of the words it changes are
+cleared. A send writes the context and WR words. ACK, timer and continuation
+events write the context and bitmap words and behave alike beyond I1.
+
+Every source may offer an event for any QP at any edge, the output queues may
+withhold credit at any edge, and any ACK, timer or continuation event may
+post a continuation at G2. This covers every arbitration order, every hold
+and every output stall. The timer event queue is kept as counts of queued
+timer events and continuations, and an event leaving it may be for any QP. It
+has 7 entries, the six stages from I1 to G2 and a fire mask of one QP.
+
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - data
+     - Every event in X sees the latest context, bitmap and WR words of its
+       QP. A bypass register holds the event's QP. A write never meets a
+       buffered write that cannot drain, so no write is lost. With no result
+       in X and the buffer empty, every word in the banks is the latest.
+   * - queue
+     - Queued events and reservations never exceed the 7 entries. A queued
+       timer event or continuation never waits for an entry.
+   * - deadlock
+     - In every state an ACK, timer event or continuation can issue, or an
+       event is in flight. Nothing after I1 stalls, so the pipeline empties
+       by itself, and each reservation is released or converted within six
+       edges.
+
+Arbitration model
+=================
+
+The send source, the ACK source and the timer event queue offer events for
+QPs 0 and 4 (bank 0) and 1 and 5 (bank 1). Priority rotates over the sources,
+except that a source held by the bank rule in a cycle when another source
+issued has priority in the next cycle. The model starts either with free
+sources or with aligned streams, sends for QPs 0, 1, 0, 1 and ACKs for QPs 4,
+5, 4, 5 that are never idle. It checks that I1 is empty only when no source
+has an eligible event, and that aligned streams issue an event every cycle.
+
+Results
+=======
+
+The runs were made on the development machine with two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 12 28
+
+   * - run
+     - states
+     - rules fired
+     - time (s)
+     - result
+   * - ``protocol``
+     - 4,053,584
+     - 45,399,176
+     - 131
+     - no error, all covers hit
+   * - ``pipeline``
+     - 1,850,300
+     - 37,369,384
+     - 172
+     - no error, all covers hit
+   * - ``arbiter``
+     - 3,680
+     - 11,060
+     - below 1
+     - no error
+   * - ``drain``
+     - 4,053,584
+     - 45,399,176
+     - 291
+     - no error, all covers hit
+
+The whole default target, compilation included, took 6 minutes. The
+deadlock rule and the drain property of the protocol model were each seen to
+fail once by hand, on a copy in which a send did not arm the timer and the
+armed check was removed. The deadlock rule found the stuck state after 4
+steps, and the drain property failed after 148 s with deadlock detection
+off.
+
+Counterexamples
+===============
+
+Each counterexample run changes one rule of a model, in most cases back to
+the rule as it stood before its fix, and must find its failure. The traces
+are in ``BUILD/NAME.log``. Each becomes a testbench case, given here at the
+ports of the full design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - trace and fix
+     - testbench case
+   * - ``protocol_depth3``
+     - Depth 3 with PSNs modulo 8. Open at PSN 6, a WR of PSNs 6 and 7, a WR
+       of PSN 0, packet 6 lost, SACK of PSN 0 with P = 6. PSNs 6 and 0 share
+       bit 0, so base passes PSN 6, which the peer lacks. Fixed by allowing
+       only depths that divide 2^24 (DR-15).
+     - Open at 0xFFFFFE, a WR of 2 packets and a WR of 1 packet, SACK for
+       PSN 0 only with P = 0xFFFFFE. Base stays at 0xFFFFFE, and one command
+       resends 0xFFFFFE and 0xFFFFFF (offset 0, length less one 1).
+   * - ``protocol_fatal``
+     - Open, FATAL_NAK taken while the QP stays OPEN, the application opens
+       the QP again, and the FATAL continuation then fails the new
+       incarnation, whose peer sent no FATAL_NAK. Fixed by decision 1 below.
+     - QP open with one WR outstanding, FATAL_NAK, and an OPEN request whose
+       handshake is 4 to 7 cycles after the FATAL_NAK's, so it is processed
+       after the NAK and before the continuation. Expected a FLUSHED
+       completion of the WR, OPEN granted, no FATAL completion, and a
+       following send GRANTED.
+   * - ``protocol_unarmed``
+     - A send to an idle QP that does not arm the timer leaves its packets
+       outstanding with no timeout. Shows the timer check.
+     - covered by the DR-4 cases
+   * - ``pipeline_queue``
+     - Without the reservation rule, no event leaves the queue while output
+       credit is withheld, and the fire mask loads a timer event at each of 7
+       edges. Every entry then holds a timer event that needs a second free
+       entry, so neither the queue nor the ACK source can issue again (DR-12).
+     - ``rtx_ready`` low, timeouts on 32 QPs with one packet lost each and
+       ACKs offered, then ``rtx_ready`` high. Every timeout is processed, each
+       lost packet is resent once, and the ACKs are taken.
+   * - ``pipeline_hold``
+     - Without the same-bank hold, sends for QPs 4, 4, 4, 0, 0, 0, 4, 0 (all
+       bank 0) in consecutive cycles. The third QP 4 result waits in the
+       buffer while the fourth QP 4 event reads bank 0, and the first QP 0
+       result finds the buffer full, so one of the two writes is lost
+       (DR-1).
+     - That sequence as sends and ACKs, then a send to QPs 0 and 4 each,
+       whose grants must carry the expected next PSN.
+   * - ``arbiter_round_robin``
+     - With a plain rotation and aligned streams, the send for QP 0 issues,
+       then the rotation picks the ACK for QP 4 in the same bank and holds
+       it, although the send for QP 1 could issue (DR-14).
+     - aligned phase of ``test=workload``, one event a cycle
+
+Findings
+========
+
+The pipeline model never reaches a write that meets a buffered write that
+cannot drain, so the write buffer is always empty, or written to its bank at
+the same edge, when a result needs it. One buffer serves all banks, and a
+replacing write never happens, so the OR of the write enables (DR-2) is never
+used. DR-2's failing
+case cannot occur while the same-bank hold is in place. The OR may stay as a
+guard at no cost.
+
+An RTX continuation whose resume PSN was acknowledged by a SACK in the
+meantime starts its run at that PSN and resends it (cover ``resend of a
+packet that a SACK acknowledged``). The peer drops the duplicate.
+
+An RTX continuation left from an earlier incarnation of the QP can start a
+run in the new one when its resume PSN falls inside the new window. The run
+follows the new WR records and is a harmless duplicate.
+
+Decisions for the specification
+===============================
+
+1. A FATAL_NAK for an open QP applies P and completes the WRs it
+   acknowledges as DONE, as now, then sets state = ERROR and posts the FATAL
+   continuation. The continuation completes the outstanding WRs with status
+   FATAL (WR count = 0, base = next, bitmap cleared) only when the state is
+   ERROR and WRs are outstanding, and does nothing otherwise. An OPEN or
+   CLOSE between the two completes the WRs FLUSHED.
+2. A QP is reopened only when the network holds no packet or acknowledgement
+   of its previous incarnation. The engine cannot tell the two apart, so this
+   is a rule for the software above it.
+3. The bank port is given first to the read, then to the buffered write, and
+   then to the new result, which goes into the buffer when it loses its
+   cycle. The buffer is loaded at the same edge at which it is written to its
+   bank.
+4. C takes the whole buffered word, all three macro words, when the buffer
+   holds its row. The word is the full result of the newest event for that
+   row.
+5. When two sources are held by the bank rule in the cycle a third issues,
+   the first of them in rotation order has priority in the next cycle.
+
+What the models leave out
+=========================
+
+The protocol model has one QP, two WR slots of one or two packets, a retry
+limit of 1, one data packet and two acknowledgements in flight and two queued
+continuations. It has no time, so deadlines, the tick divider and the
+effective timeout are not modelled, and the timer may fire at any time while
+armed. Configuration changes, CONTROL.enable, resets, the init sweep, events
+of other QPs and the order between QPs are left out, as is a peer that
+discards early packets.
+
+The pipeline model has three QPs in two banks and a fire mask of one QP. It
+models no context contents, so the event semantics and the outputs are left
+to the protocol model, and which events post continuations is left free. The
+timer scan, the deadline memory, the ACK FIFO and the flow-through paths,
+the output queues beyond their credits, the ring node, the resets and the
+init sweep are left out.
+
+The arbitration model covers I1 alone, with four QPs in two banks.
