@@ -1,0 +1,12 @@
+source [file join $::env(PROJECT_ROOT) constraints telde_rtx_func.sdc]
+
+# The flow leaves the test pins free, so that shift paths and the test-mode paths between the ring and core registers get hold repair at the functional clock.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# test_mode is static, set while the clocks are stopped, so its path into the test clock mux is no clock gating check.
+set_false_path -from [get_ports test_mode]
+
+# With test_mode free the ring registers also see clk. The ring pins belong to ring_clk in functional mode and are judged against clk only in the shift mode's own run, so the mixed pairs are left out here.
+set_false_path -from [get_clocks ring_clk] -through [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -to [get_ports {ring_out_valid ring_out_data[*]}]

@@ -1,0 +1,309 @@
+==============
+Telde-RTX flow
+==============
+
+Telde-RTX is implemented with OpenROAD-flow-scripts on ASAP7. The flow reads
+its technology from a platform that is generated at build time from the
+installed kit, and it adds the block's own floorplan, power-grid, scan and
+repair steps as Tcl hooks. The plan that these steps implement is in
+*Telde-RTX specification*, section *Floorplan*.
+
+Technology set-up
+=================
+
+``platform/make_platform.tcl`` builds ``build/platform/asap7`` from the kit
+and ``platform/settings.mk``. The copy links every kit file and rewrites two
+of them. Its ``config.mk`` carries the project's cell lists, layers and
+corners, and its ``make_tracks.tcl`` has no tracks on M8, M9 and Pad, so no
+signal can be routed there. Nothing is added to the kit's views, so the copy
+can only remove or tighten. A later block on this kit starts from the same
+two files and changes only its own ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - setting
+     - value
+   * - Vt order
+     - LVT, RVT, SLVT. The first flavour gives the flip-flops, tie, tap and
+       filler cells.
+   * - synthesis corner
+     - WC (SS, 0.63 V, 100 C)
+   * - repair corners
+     - WC and BC, each with the macro views
+   * - signal layers
+     - M2 to M7, clocks from M4. M8 and M9 carry power only.
+   * - adder map
+     - none, and Yosys runs without its own ABC pass (``-noabc``)
+   * - SLVT limit
+     - 35% of the logic instances
+
+The platform's own ``config.mk`` assigns ``DONT_USE_CELLS``, so the Makefile
+passes the list on make's command line as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - list
+     - cells
+   * - don't use
+     - the kit's fractional drives (``*x1p*``, ``*xp*``), ``SDF*`` and
+       ``ICG*`` for synthesis and repair, DFFHQx4 and DFFLQx4 (no scan twin),
+       DFFASRHQNx1, and every SLVT register and latch
+   * - clock tree
+     - BUFx4, BUFx8, BUFx12, BUFx16f in LVT, BUFx4, BUFx8, BUFx12 in RVT, and
+       the CKINVDC inverters of both flavours
+   * - hold repair
+     - HB1xp67 to HB4xp67 (RVT), HB1xp67 (LVT), BUFx2 (both). The HB cells
+       fall under ``*xp*``, so hold repair must release them from the
+       don't-use list for its own run only.
+   * - tie
+     - TIEHIx1, TIELOx1 (LVT)
+   * - tap
+     - TAPCELL (LVT), 25 um apart
+   * - filler
+     - FILLERxp5, FILLER and DECAPx1 to DECAPx10 (LVT)
+
+``platform/vt_share.tcl`` counts the logic instances of a database by flavour
+and fails when SLVT exceeds the limit, when a register or clock gate is SLVT,
+or when any cell between a clock port and the register clock pins is SLVT.
+
+Constraints
+===========
+
+The constraints are in ``constraints/``, one file for each sign-off mode,
+in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - file
+     - mode
+     - contents
+   * - ``telde_rtx_func.sdc``
+     - func
+     - clk at 1,204.8 ps and ring_clk at 10,000 ps, test_mode and scan_en
+       held at 0, port budgets, the ring crossings and the reset inputs
+   * - ``telde_rtx_shift.sdc``
+     - shift
+     - clk at 10,000 ps, test_mode held at 1, scan_en free, every port at
+       4,000 ps
+   * - ``telde_rtx_flow.sdc``
+     - flow only
+     - the functional file with both test pins free
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` from the sign-off installation). Before the clock tree
+that is the ideal clock edge. Every input is driven by BUFx2_ASAP7_75t_R and
+every output carries 5 fF.
+
+The crossings between ring_clk and clk, and the two reset inputs, are bounded
+by ``set_max_delay -ignore_clock_latency`` of 1,200 ps with hold left out.
+Derates are 5% early and late on cells and nets, and 10% on the four SRAM
+macros, which have only a typical view.
+
+The flow's file leaves test_mode and scan_en free, so that scan shift paths
+and the test-mode paths between the ring and core registers get hold repair
+at the functional period. With test_mode free, the ring registers are clocked
+by both clocks through the test clock mux. The flow file therefore leaves out
+the ring pins against clk and the test_mode path into the mux, which exist
+only in that mixed state.
+
+Floorplan
+=========
+
+The die is derived at the start of the floorplan stage
+(``flow/pre_floorplan.tcl``) from the synthesized netlist. The standard-cell
+area is counted with the scan flip-flops that will replace the plain ones,
+the macros are added, and the sum is divided by the starting utilization of
+53%. The core height is then chosen in pairs of 0.27 um rows, the die is made
+exactly 3:2 with 2.16 um margins north and south, and the core width is
+rounded down to the 0.054 um site. The core must also be tall enough for two
+84 um macro rows and a 15 um band. The figures of the first synthesis of the
+RTL were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - standard cells at synthesis
+     - 6,148 um2
+   * - scan flip-flops over plain ones (6,878 x 0.073 um2)
+     - 501 um2
+   * - 16 macros
+     - 24,666 um2
+   * - core for 53%
+     - 59,086 um2
+   * - core chosen (732 rows)
+     - 298.836 x 197.640 um, 59,062 um2, 53.02%
+   * - die
+     - 302.940 x 201.960 um
+
+The bank rows are placed from the east core edge westward. Where two pin
+edges meet, the macros are 15.12 um (280 sites) apart. Where two backs meet,
+they abut. A row is therefore 2 x 33.25 + 4 x 16.72 + 3 x 15.12 = 178.74 um
+wide, and its west end lies at x = 122.15 um. The band between the rows is
+197.64 - 2 x 84 = 29.64 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - macro
+     - orientation
+     - place
+   * - WR0, BMP0, BMP1 (north)
+     - R180
+     - pins east, flush north
+   * - CTX0, CTX1, WR1 (north)
+     - MX
+     - pins west, flush north, WR1 flush east
+   * - WR2, BMP2, BMP3 (south)
+     - MY
+     - pins east, flush south
+   * - CTX2, CTX3, WR3 (south)
+     - R0
+     - pins west, flush south, WR3 flush east
+   * - deadline
+     - MX
+     - flush north, 4.32 um west of WR0, pins facing the west region
+   * - ACK FIFO low and high
+     - R0
+     - stacked 4.32 um apart at the south edge, 4.32 um west of WR2, beside
+       intake and clear of the band's mouth
+   * - retransmit FIFO
+     - R0
+     - 15.12 um from the west edge, centred on the rtx pins, with the rtx
+       port registers in front of its pins
+
+The north row is flipped top to bottom, so that the clock pins of all twelve
+bank macros face the band, from which their clock is fed. ``place_macro``
+moves each macro by less than one M4 pitch so that its pins fall on the
+tracks, and a flush macro is therefore requested half a pitch inside the
+core.
+
+Keep-outs are hard placement blockages 2 um around every macro, with rows cut
+2.2 um from the macros so that no end cap reaches into a blockage. Pinless
+backs stand 4.32 um apart, less than two row halos, so no row is left
+between them. The channels in front of the pins are soft blockages: global
+placement leaves them empty, and repair and hold buffers may use them later.
+Detailed placement may move a cell up to 100 um, because a cell that global
+placement leaves over a macro can lie further than the default 27 um from a
+free row.
+
+Pins
+====
+
+Pins are placed by name in ``flow/floorplan.tcl``. Every port must be in one
+of its lists, or the floorplan stage stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - layer
+     - order
+   * - west
+     - M4
+     - north to south: send_req, grant, cpl, rtx, each as valid, ready and
+       data from bit 0 southward, four pitches between interfaces, spread
+       over the core height
+   * - east
+     - M4 and M6, alternating
+     - ack_valid, ack_ready, ack_data, within the band between the macro rows
+   * - south
+     - M5
+     - west to east: clk at 1 um from the core corner, rst_n, test_mode,
+       scan_en, scan_in and scan_out in pairs by chain, ring_clk,
+       ring_rst_n, ring_in, ring_out, ending one channel west of the ACK FIFO
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - layer
+     - straps
+     - role
+   * - M1, M2
+     - 0.018 um rails
+     - follow the rows
+   * - M5
+     - 0.12 um, 5.4 um pitch
+     - over the core and the macros, joined to the macros' M4 supply stripes
+   * - M6
+     - 0.288 um, 5.4 um pitch
+     - over the core and the macros
+   * - M7
+     - 0.544 um, 21.6 um pitch
+     - only ties M6 to M8, so most of M7 stays free for signals
+   * - M8, M9
+     - 1.6 um, 21.6 um pitch
+     - mesh; the block's supply pins are on M9
+
+The vias from M6 up to M8 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because the default arrays break the kit's
+cut spacing there. M8 and M9 have no resistance in the platform, so the
+flow's own drop analysis needs ``set_layer_rc`` on them before it runs.
+
+Scan
+====
+
+The RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]`` and ties the outputs
+low. After the floorplan, ``scripts/scan_swap.tcl`` rebuilds every DFFHQN as
+the SDFH of the same drive and flavour under the same name, because odb
+refuses to swap a master with more pins. SE goes to scan_en, and SI is looped
+to the register's own QN until stitching.
+
+After global placement, ``scripts/scan_stitch.tcl`` sorts the scan flip-flops
+by x and cuts them into 24 strips of equal count. Each chain runs north along
+the west half of its strip and back south along the east half, so both ends
+lie near the south pins. SDFH has only QN, so every stage inverts. The tie
+behind each ``scan_out`` is replaced by the chain's last QN. That last
+register must be a core register outside the synchronizers
+(``*_sync.stage*``), because scan_out is timed against clk: a ring-domain
+register there is a clock crossing, and a synchronizer stage hands on a
+metastable value. The ring-domain registers are those reached from the
+ring_clk port through the test clock mux. When a chain's order would end on
+either kind, the nearest earlier register that may end it is swapped to the
+end. The first synthesis gave 6,878 flip-flops, in chains of 286 and 287.
+
+Placement
+=========
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.40, about twice the 21% that standard cells occupy beside the macros.
+Resizing follows, then detailed placement and a setup repair at the 120 ps
+placement margin (``flow/place_repair.tcl``), with legalization after it. The
+detailed placement stage sets no don't-use list of its own, so the hook sets
+it before repair, and it connects the supplies of every added buffer at the
+end.
+
+Checks
+======
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to the targets: the routing layers, the 3:2 outline, the starting
+utilization within one point of 53%, every macro present, fixed, inside the
+core and clear of the others, pins facing 15 um of clear channel, the bank
+rows flush north and south at the east end, the 2 um keep-out, the pin edges
+and order, the clock pin at the south-west corner, 24 chains traced from
+``scan_in`` to ``scan_out`` through every scan flip-flop within 5%, each
+ending on a core register outside the synchronizers, every supply pin on its
+net, and no track on M8 or M9. ``tests/flow/run.sh`` breaks a copy of the
+settings or of the database in six ways (a narrow channel, a signal layer
+above M7, a flipped macro, a moved pin, a cell in a keep-out and a macro cut
+from VDD) and expects the checker to fail on each.
+
+``make ci-flow`` runs synthesis through detailed placement, because
+keep-outs and supplies can only be judged on a legal placement. It then runs
+the checker, the Vt check, the checker's own test and the early sign-off run
+on the placed database, which must end in SIGNOFF PARTIAL.

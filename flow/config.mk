@@ -1,0 +1,58 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR = $(PROJECT_ROOT)/flow
+PROJECT_SCRIPTS = $(PROJECT_ROOT)/scripts
+
+export DESIGN_NAME = telde_rtx
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/platform/asap7
+
+# design
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/telde_rtx_flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# macros
+MACRO_NAMES = fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_MARGIN_Y = 2.16
+export FLOORPLAN_MARGIN_X_MIN = 2.0
+export MACRO_CHANNEL = 15.12
+# Back-to-back macros stand closer than two row halos, so no row and no cell lands between them.
+export MACRO_GAP = 4.32
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = 2.2
+export MACRO_ROWS_HALO_Y = 2.2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# scan
+export SCAN_CHAINS = 24
+export SCAN_BALANCE_PERCENT = 5
+export SCAN_SYNC_STAGES = *_sync.stage*
+
+# placement
+export PLACE_DENSITY = 0.40
+# A cell that global placement leaves over a macro may lie more than the default 27 um from the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 120
+export SKIP_LAST_GASP = 1
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
