@@ -1,0 +1,416 @@
+`timescale 1ns / 1ps
+
+package telde_rtx_scoreboard_pkg;
+
+  import telde_rtx_model_pkg::*;
+
+  localparam int REORDER_CYCLES = 3;
+  localparam int WORLD_LIMIT = 64;
+
+  typedef struct packed {
+    logic from_ack;
+    logic [127:0] word;
+    logic [31:0] cycle;
+  } input_event_t;
+
+  // one order of events that the outputs seen so far allow
+  class qp_world;
+    qp_context_t qp_context;
+    continuation_t pending[$];
+    input_event_t inputs[$];
+    logic [25:0] grants[$];
+    logic [31:0] completions[$];
+    logic [63:0] retransmits[$];
+    longint timer_reference;
+    int timeouts;
+
+    function qp_world copy();
+      qp_world twin;
+      twin = new;
+      twin.qp_context = qp_context;
+      twin.pending = pending;
+      twin.inputs = inputs;
+      twin.grants = grants;
+      twin.completions = completions;
+      twin.retransmits = retransmits;
+      twin.timer_reference = timer_reference;
+      twin.timeouts = timeouts;
+      return twin;
+    endfunction
+
+    function string signature();
+      string text;
+      text = $sformatf("%h|%0d|%0d|", qp_context, timer_reference, timeouts);
+      foreach (pending[i]) text = {text, $sformatf("p%h", pending[i])};
+      foreach (inputs[i]) text = {text, $sformatf("i%h", inputs[i])};
+      foreach (grants[i]) text = {text, $sformatf("g%h", grants[i])};
+      foreach (completions[i]) text = {text, $sformatf("c%h", completions[i])};
+      foreach (retransmits[i]) text = {text, $sformatf("r%h", retransmits[i])};
+      return text;
+    endfunction
+
+    function bit settled();
+      return pending.size() == 0 && inputs.size() == 0 && grants.size() == 0 && completions.size() == 0 &&
+          retransmits.size() == 0;
+    endfunction
+
+    function void record(event_result_t result, longint cycle);
+      if (result.grant_valid) grants.push_back({result.grant[1:0], result.grant[51:28]});
+      if (result.cpl_valid) completions.push_back(result.cpl);
+      if (result.rtx_valid) retransmits.push_back(result.rtx);
+      if (result.continuation.valid) pending.push_back(result.continuation);
+      if (result.armed || result.progressed) timer_reference = cycle;
+      if (result.timeout) timeouts++;
+    endfunction
+
+    function void apply_input(input_event_t event_item);
+      event_result_t result;
+      if (event_item.from_ack) apply_ack(qp_context, event_item.word, result);
+      else apply_send(qp_context, event_item.word[63:0], result);
+      record(result, event_item.cycle);
+    endfunction
+
+    function void apply_pending(logic [9:0] qp, longint cycle);
+      event_result_t result;
+      continuation_t continuation;
+      continuation = pending.pop_front();
+      apply_continuation(qp_context, qp, continuation, result);
+      record(result, timer_reference);
+    endfunction
+
+    function void apply_timer_event(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
+      event_result_t result;
+      apply_timer(qp_context, qp, retry_limit, result);
+      record(result, cycle);
+    endfunction
+  endclass
+
+  class telde_rtx_scoreboard;
+    qp_world worlds[QP_COUNT][$];
+    bit active[QP_COUNT];
+    logic [63:0] sends[$];
+    longint send_cycles[$];
+    int errors;
+    string last_error;
+
+    // bench-side view of the configuration, for timer events
+    logic [3:0] retry_limit;
+    longint timer_lower_cycles;
+    bit timers_possible;
+
+    // observed totals, compared with the status counters
+    int grants_granted;
+    int grants_rejected;
+    int ack_events;
+    int retransmit_commands;
+    int completion_count;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        qp_world fresh;
+        fresh = new;
+        fresh.qp_context = '0;
+        fresh.timer_reference = 0;
+        fresh.timeouts = 0;
+        worlds[qp].delete();
+        worlds[qp].push_back(fresh);
+        active[qp] = 0;
+      end
+      sends.delete();
+      send_cycles.delete();
+      retry_limit = CONFIG_RESET.retry_limit;
+      timer_lower_cycles = longint'(CONFIG_RESET.timeout - 1) * longint'(CONFIG_RESET.tick_divider + 1);
+      timers_possible = 1;
+      grants_granted = 0;
+      grants_rejected = 0;
+      ack_events = 0;
+      retransmit_commands = 0;
+      completion_count = 0;
+    endfunction
+
+    function void configure(configuration_t configuration);
+      retry_limit = configuration.retry_limit;
+      timer_lower_cycles = longint'(configuration.timeout) * longint'(configuration.tick_divider + 1) -
+          longint'(configuration.tick_divider + 1);
+    endfunction
+
+    function void report(string text);
+      errors++;
+      last_error = text;
+      $display("BENCH FAIL: %s", text);
+    endfunction
+
+    function qp_context_t context_of(logic [9:0] qp);
+      return worlds[qp][0].qp_context;
+    endfunction
+
+    function int world_count(logic [9:0] qp);
+      return worlds[qp].size();
+    endfunction
+
+    function bit qp_quiet(logic [9:0] qp);
+      foreach (worlds[qp][i]) if (worlds[qp][i].inputs.size() != 0 || worlds[qp][i].pending.size() != 0) return 0;
+      return 1;
+    endfunction
+
+    // inputs
+
+    function void add_send(logic [63:0] word, longint cycle);
+      input_event_t event_item;
+      logic [9:0] qp;
+      qp = word[11:2];
+      event_item = '{from_ack: 1'b0, word: {64'd0, word}, cycle: 32'(cycle)};
+      foreach (worlds[qp][i]) worlds[qp][i].inputs.push_back(event_item);
+      active[qp] = 1;
+      sends.push_back(word);
+      send_cycles.push_back(cycle);
+    endfunction
+
+    function void add_ack(logic [127:0] word, longint cycle);
+      input_event_t event_item;
+      logic [9:0] qp;
+      qp = word[11:2];
+      event_item = '{from_ack: 1'b1, word: word, cycle: 32'(cycle)};
+      foreach (worlds[qp][i]) worlds[qp][i].inputs.push_back(event_item);
+      active[qp] = 1;
+      ack_events++;
+    endfunction
+
+    // An event may run before or after every continuation still pending for its QP.
+    function void apply_with_continuations(qp_world world, logic [9:0] qp, input_event_t event_item, ref qp_world out[$]);
+      qp_world branch;
+      qp_world walker;
+      branch = world.copy();
+      branch.apply_input(event_item);
+      out.push_back(branch);
+      walker = world.copy();
+      while (walker.pending.size() != 0) begin
+        walker.apply_pending(qp, event_item.cycle);
+        branch = walker.copy();
+        branch.apply_input(event_item);
+        out.push_back(branch);
+      end
+    endfunction
+
+    // A send and an ACK handshaken within three cycles of each other run in either order.
+    function void resolve(logic [9:0] qp, longint cycle);
+      qp_world work[$];
+      qp_world done[$];
+      work = worlds[qp];
+      while (work.size() != 0) begin
+        qp_world world;
+        input_event_t earliest;
+        int other;
+        world = work.pop_front();
+        if (world.inputs.size() == 0 || longint'(world.inputs[0].cycle) + REORDER_CYCLES > cycle) begin
+          done.push_back(world);
+          continue;
+        end
+        earliest = world.inputs[0];
+        other = -1;
+        for (int i = 1; i < world.inputs.size(); i++)
+          if (world.inputs[i].from_ack != earliest.from_ack) begin
+            if (world.inputs[i].cycle <= earliest.cycle + REORDER_CYCLES) other = i;
+            break;
+          end
+        begin
+          qp_world base_world;
+          base_world = world.copy();
+          void'(base_world.inputs.pop_front());
+          apply_with_continuations(base_world, qp, earliest, work);
+        end
+        if (other >= 0) begin
+          qp_world swapped;
+          input_event_t event_item;
+          swapped = world.copy();
+          event_item = swapped.inputs[other];
+          swapped.inputs.delete(other);
+          apply_with_continuations(swapped, qp, event_item, work);
+        end
+        if (work.size() + done.size() > 4 * WORLD_LIMIT) begin
+          report($sformatf("qp %0d: more than %0d possible event orders at cycle %0d", qp, WORLD_LIMIT, cycle));
+          break;
+        end
+      end
+      worlds[qp] = done;
+      merge(qp);
+      active[qp] = 0;
+      foreach (worlds[qp][i]) if (worlds[qp][i].inputs.size() != 0) active[qp] = 1;
+    endfunction
+
+    function void step(longint cycle);
+      for (int qp = 0; qp < QP_COUNT; qp++) if (active[qp]) resolve(10'(qp), cycle);
+    endfunction
+
+    function void merge(logic [9:0] qp);
+      qp_world kept[$];
+      string seen[string];
+      if (worlds[qp].size() < 2) return;
+      foreach (worlds[qp][i]) begin
+        string key;
+        key = worlds[qp][i].signature();
+        if (!seen.exists(key)) begin
+          seen[key] = "";
+          kept.push_back(worlds[qp][i]);
+        end
+      end
+      worlds[qp] = kept;
+      if (kept.size() > WORLD_LIMIT) report($sformatf("qp %0d: %0d possible event orders remain", qp, kept.size()));
+    endfunction
+
+    // outputs
+
+    function bit take(qp_world world, int stream, logic [63:0] value);
+      case (stream)
+        0: if (world.grants.size() != 0 && world.grants[0] == value[25:0]) begin
+          void'(world.grants.pop_front());
+          return 1;
+        end
+        1: if (world.completions.size() != 0 && world.completions[0] == value[31:0]) begin
+          void'(world.completions.pop_front());
+          return 1;
+        end
+        default: if (world.retransmits.size() != 0 && world.retransmits[0] == value) begin
+          void'(world.retransmits.pop_front());
+          return 1;
+        end
+      endcase
+      return 0;
+    endfunction
+
+    function bit waiting(qp_world world, int stream);
+      case (stream)
+        0: return world.grants.size() != 0;
+        1: return world.completions.size() != 0;
+        default: return world.retransmits.size() != 0;
+      endcase
+    endfunction
+
+    function string expectation(qp_world world, int stream);
+      case (stream)
+        0: return world.grants.size() == 0 ? "nothing" : $sformatf("status %0d psn %0d", world.grants[0][25:24], world.grants[0][23:0]);
+        1: return world.completions.size() == 0 ? "nothing" : cpl_text(world.completions[0]);
+        default: return world.retransmits.size() == 0 ? "nothing" : rtx_text(world.retransmits[0]);
+      endcase
+    endfunction
+
+    // Explain one output of a QP. A world with nothing left to predict on that stream may run its pending
+    // continuations, or up to two timer events when the timeout allows one.
+    function void observe(logic [9:0] qp, int stream, logic [63:0] value, longint cycle, string seen);
+      qp_world kept[$];
+      foreach (worlds[qp][i]) begin
+        qp_world world;
+        world = worlds[qp][i];
+        if (waiting(world, stream)) begin
+          if (take(world, stream, value)) kept.push_back(world);
+          continue;
+        end
+        begin
+          qp_world walker;
+          walker = world.copy();
+          while (walker.pending.size() != 0 && !waiting(walker, stream)) walker.apply_pending(qp, cycle);
+          if (waiting(walker, stream) && take(walker, stream, value)) kept.push_back(walker);
+        end
+        if (stream != 0 && timers_possible) begin
+          qp_world timed;
+          timed = world.copy();
+          for (int count = 0; count < 2; count++) begin
+            timed.apply_timer_event(qp, retry_limit, cycle);
+            if (waiting(timed, stream)) begin
+              if (cycle - world.timer_reference >= timer_lower_cycles && take(timed, stream, value)) kept.push_back(timed);
+              break;
+            end
+          end
+        end
+      end
+      if (kept.size() == 0) begin
+        string text;
+        text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
+        foreach (worlds[qp][i])
+          if (i < 4) text = {text, $sformatf(" [order %0d: %s, qp_context %s]", i, expectation(worlds[qp][i], stream),
+                                              context_text(worlds[qp][i].qp_context))};
+        report(text);
+        return;
+      end
+      worlds[qp] = kept;
+      merge(qp);
+    endfunction
+
+    function void observe_grant(logic [63:0] word, longint cycle);
+      logic [63:0] send;
+      longint sent;
+      if (sends.size() == 0) begin
+        report($sformatf("cycle %0d: %s without a send request", cycle, grant_text(word)));
+        return;
+      end
+      send = sends.pop_front();
+      sent = send_cycles.pop_front();
+      if (word[11:2] != send[11:2] || word[27:12] != send[27:12] || word[59:52] != send[35:28] || word[61:60] != send[1:0] ||
+          word[63:62] != 0) begin
+        report($sformatf("cycle %0d: %s does not echo %s accepted at cycle %0d", cycle, grant_text(word), send_text(send), sent));
+        return;
+      end
+      if (word[1:0] == GRANTED) grants_granted++;
+      else grants_rejected++;
+      observe(word[11:2], 0, {38'd0, word[1:0], word[51:28]}, cycle, grant_text(word));
+    endfunction
+
+    function void observe_completion(logic [31:0] word, longint cycle);
+      completion_count++;
+      if (word[31] != 0 || word[28:26] == 0 || word[28:26] > 4) begin
+        report($sformatf("cycle %0d: malformed %s", cycle, cpl_text(word)));
+        return;
+      end
+      observe(word[9:0], 1, {32'd0, word}, cycle, cpl_text(word));
+    endfunction
+
+    function void observe_retransmit(logic [63:0] word, longint cycle);
+      retransmit_commands++;
+      observe(word[9:0], 2, word, cycle, rtx_text(word));
+    endfunction
+
+    // Once every port is idle, pending continuations must have run and every prediction must have been seen.
+    function void final_check(longint cycle);
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        qp_world kept[$];
+        if (worlds[qp].size() == 1 && worlds[qp][0].settled()) continue;
+        resolve(10'(qp), cycle + 1000);
+        foreach (worlds[qp][i]) begin
+          qp_world walker;
+          walker = worlds[qp][i].copy();
+          while (walker.pending.size() != 0) walker.apply_pending(10'(qp), cycle);
+          if (walker.settled()) kept.push_back(walker);
+        end
+        if (kept.size() == 0) begin
+          qp_world world;
+          world = worlds[qp][0];
+          report($sformatf("cycle %0d qp %0d: outputs never seen: grant %s, %s, %s (%0d orders)", cycle, qp,
+                           expectation(world, 0), expectation(world, 1), expectation(world, 2), worlds[qp].size()));
+          continue;
+        end
+        worlds[qp] = kept;
+        merge(10'(qp));
+      end
+      if (sends.size() != 0) report($sformatf("cycle %0d: %0d send requests without a grant, first %s", cycle, sends.size(),
+                                              send_text(sends[0])));
+    endfunction
+
+    function int timeout_total();
+      int total;
+      total = 0;
+      for (int qp = 0; qp < QP_COUNT; qp++) total += worlds[qp][0].timeouts;
+      return total;
+    endfunction
+
+    function bit timeouts_known();
+      for (int qp = 0; qp < QP_COUNT; qp++)
+        foreach (worlds[qp][i]) if (worlds[qp][i].timeouts != worlds[qp][0].timeouts) return 0;
+      return 1;
+    endfunction
+  endclass
+
+endpackage
