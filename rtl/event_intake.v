@@ -71,66 +71,144 @@ module event_intake #(
 
     wire accepting = started & cfg_enable;
 
-    // arrival order between sends and acks
-    // a send waits for every ACK accepted at least four edges earlier, and an
-    // ACK waits for such sends. each entry keeps the other source's lagged
-    // accept count, which is compared with that source's issue count.
-    reg send_accepted;
-    reg [2:0] send_accept_delay;
-    reg [4:0] sends_before_ack;
-    reg [4:0] sends_issued;
-    reg [1:0] ack_accept_delay;
-    reg [7:0] acks_before_send;
-    reg [7:0] acks_issued;
-    reg ack_port_valid;
-
+    // send port and skid, two slots, slot 0 oldest
     wire send_accept = send_req_valid & send_req_ready;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            send_accepted <= 1'b0;
-            send_accept_delay <= 3'd0;
-            sends_before_ack <= 5'd0;
-            sends_issued <= 5'd0;
-            ack_accept_delay <= 2'd0;
-            acks_before_send <= 8'd0;
-            acks_issued <= 8'd0;
-        end else begin
-            send_accepted <= send_accept;
-            send_accept_delay <= {send_accept_delay[1:0], send_accepted};
-            sends_before_ack <= sends_before_ack + {4'd0, send_accept_delay[2]};
-            sends_issued <= sends_issued + {4'd0, send_take};
-            ack_accept_delay <= {ack_accept_delay[0], ack_port_valid};
-            acks_before_send <= acks_before_send + {7'd0, ack_accept_delay[1]};
-            acks_issued <= acks_issued + {7'd0, ack_take};
-        end
-    end
+    reg [1:0] send_slot_valid;
+    reg [59:0] send_slot_data [0:1];
+    reg [1:0] send_slot_fresh;
+    reg [1:0] send_slot_wait;
+    reg [15:0] send_slot_wait_sequence;
+    reg [15:0] send_slot_boundary;
+    reg [1:0] send_slot_reached;
 
-    // send port and skid
-    wire send_valid;
-    wire [67:0] send_head;
-    wire [1:0] send_held;
+    wire send_valid = send_slot_valid[0];
+    wire [59:0] send_head = send_slot_data[0];
+    wire [1:0] send_held = {1'b0, send_slot_valid[0]} + {1'b0, send_slot_valid[1]};
     wire [1:0] send_held_next = send_held + {1'b0, send_accept} - {1'b0, send_take};
-
-    register_fifo #(
-        .WIDTH(68),
-        .DEPTH(2)
-    ) u_send_skid (
-        .clk(clk),
-        .rst(rst),
-        .push(send_accept),
-        .push_data({acks_before_send, send_req_data[59:0]}),
-        .pop(send_take),
-        .head_valid(send_valid),
-        .head_data(send_head),
-        .count(send_held)
-    );
 
     always @(posedge clk) begin
         if (rst) begin
             send_req_ready <= 1'b0;
         end else begin
             send_req_ready <= accepting & (send_held_next < 2'd2);
+        end
+    end
+
+    // ack sequence numbers and the last ack of each qp bucket
+    reg [7:0] ack_sequence;
+    reg [7:0] acks_issued;
+    reg [7:0] bucket_sequence [0:31];
+    reg [31:0] bucket_pending;
+    reg ack_port_valid;
+    wire [4:0] push_bucket;
+    wire [4:0] take_bucket;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ack_sequence <= 8'd0;
+            acks_issued <= 8'd0;
+        end else begin
+            ack_sequence <= ack_sequence + {7'd0, ack_port_valid};
+            acks_issued <= acks_issued + {7'd0, ack_take};
+        end
+    end
+
+    wire take_clears_bucket = ack_take & (bucket_sequence[take_bucket] == acks_issued) & ~(ack_port_valid & (push_bucket == take_bucket));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            bucket_pending <= 32'd0;
+        end else begin
+            if (take_clears_bucket) begin
+                bucket_pending[take_bucket] <= 1'b0;
+            end
+            if (ack_port_valid) begin
+                bucket_pending[push_bucket] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ack_port_valid) begin
+            bucket_sequence[push_bucket] <= ack_sequence;
+        end
+    end
+
+    // send/ack order for one qp
+    // a send waits for the last earlier ack of its bucket, looked up in the
+    // cycle after the handshake. an ack waits for a send of its own qp that
+    // was accepted before it, found by the ack sequence at that lookup.
+    reg [1:0] slot_wait_now;
+    reg [1:0] slot_wait_next;
+    reg [15:0] slot_wait_sequence_next;
+    reg [15:0] slot_boundary_next;
+    reg [1:0] slot_reached_next;
+    reg [1:0] slot_blocks_ack;
+    reg [4:0] slot_bucket;
+    integer slot;
+
+    always @* begin
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+            slot_bucket = bucket_of(send_slot_data[slot][11:2]);
+
+            if (send_slot_fresh[slot]) begin
+                slot_wait_now[slot] = bucket_pending[slot_bucket];
+                slot_wait_sequence_next[8*slot +: 8] = bucket_sequence[slot_bucket];
+                slot_boundary_next[8*slot +: 8] = ack_sequence;
+                slot_reached_next[slot] = (acks_issued == ack_sequence);
+            end else begin
+                slot_wait_now[slot] = send_slot_wait[slot];
+                slot_wait_sequence_next[8*slot +: 8] = send_slot_wait_sequence[8*slot +: 8];
+                slot_boundary_next[8*slot +: 8] = send_slot_boundary[8*slot +: 8];
+                slot_reached_next[slot] = send_slot_reached[slot] | (acks_issued == send_slot_boundary[8*slot +: 8]);
+            end
+
+            slot_wait_next[slot] = slot_wait_now[slot] & ~(ack_take & (acks_issued == slot_wait_sequence_next[8*slot +: 8]));
+            slot_blocks_ack[slot] = send_slot_valid[slot] & ~send_slot_fresh[slot] & slot_reached_next[slot] & (send_slot_data[slot][11:2] == ack_head[11:2]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            send_slot_valid[0] <= 1'b0;
+            send_slot_valid[1] <= 1'b0;
+        end else begin
+            send_slot_valid[0] <= send_take ? (send_slot_valid[1] | send_accept) : (send_slot_valid[0] | send_accept);
+            send_slot_valid[1] <= send_take ? (send_slot_valid[1] & send_accept) : (send_slot_valid[1] | (send_slot_valid[0] & send_accept));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (send_take & send_slot_valid[1]) begin
+            send_slot_data[0] <= send_slot_data[1];
+            send_slot_fresh[0] <= 1'b0;
+            send_slot_wait[0] <= slot_wait_next[1];
+            send_slot_wait_sequence[7:0] <= slot_wait_sequence_next[15:8];
+            send_slot_boundary[7:0] <= slot_boundary_next[15:8];
+            send_slot_reached[0] <= slot_reached_next[1];
+        end else if (send_take | ~send_slot_valid[0]) begin
+            send_slot_data[0] <= send_req_data[59:0];
+            send_slot_fresh[0] <= send_accept;
+        end else begin
+            send_slot_fresh[0] <= 1'b0;
+            send_slot_wait[0] <= slot_wait_next[0];
+            send_slot_wait_sequence[7:0] <= slot_wait_sequence_next[7:0];
+            send_slot_boundary[7:0] <= slot_boundary_next[7:0];
+            send_slot_reached[0] <= slot_reached_next[0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (send_take ? send_slot_valid[1] : send_slot_valid[0] & ~send_slot_valid[1]) begin
+            send_slot_data[1] <= send_req_data[59:0];
+            send_slot_fresh[1] <= send_accept;
+        end else begin
+            send_slot_fresh[1] <= 1'b0;
+            send_slot_wait[1] <= slot_wait_next[1];
+            send_slot_wait_sequence[15:8] <= slot_wait_sequence_next[15:8];
+            send_slot_boundary[15:8] <= slot_boundary_next[15:8];
+            send_slot_reached[1] <= slot_reached_next[1];
         end
     end
 
@@ -161,9 +239,9 @@ module event_intake #(
     assign count_ack = ack_port_valid;
 
     // ack queue, retiming register at its head
-    wire [88:0] ack_entry = {sends_before_ack, ack_port_data};
+    wire [83:0] ack_entry = ack_port_data;
     wire ack_head_valid;
-    wire [88:0] ack_head;
+    wire [83:0] ack_head;
     wire ack_store_write;
     wire [5:0] ack_store_write_address;
     wire ack_store_read;
@@ -172,7 +250,7 @@ module event_intake #(
     wire [63:0] ack_read_high;
 
     regfile_fifo #(
-        .WIDTH(89)
+        .WIDTH(84)
     ) u_ack_queue (
         .clk(clk),
         .rst(rst),
@@ -185,7 +263,7 @@ module event_intake #(
         .store_write_address(ack_store_write_address),
         .store_read(ack_store_read),
         .store_read_address(ack_store_read_address),
-        .store_read_data({ack_read_high[24:0], ack_read_low})
+        .store_read_data({ack_read_high[19:0], ack_read_low})
     );
 
     regfile_64x64 u_ack_fifo_lo (
@@ -202,7 +280,7 @@ module event_intake #(
         .clk(clk),
         .write_enable(ack_store_write),
         .write_address(ack_store_write_address),
-        .write_data({39'd0, ack_entry[88:64]}),
+        .write_data({44'd0, ack_entry[83:64]}),
         .read_enable(ack_store_read),
         .read_address(ack_store_read_address),
         .read_data(ack_read_high)
@@ -260,6 +338,9 @@ module event_intake #(
         .count()
     );
 
+    assign push_bucket = bucket_of(ack_port_data[11:2]);
+    assign take_bucket = bucket_of(ack_head[11:2]);
+
     // source words
     wire [3:0] send_kind = {2'b00, send_head[1:0]};
     wire [9:0] send_qp = send_head[11:2];
@@ -310,10 +391,8 @@ module event_intake #(
     wire rtx_ok = (rtx_credits != {RTX_BITS{1'b0}}) | (rtx_credit != 2'd0);
     wire reserve_ok = (continuation_free != {CONTINUATION_BITS{1'b0}}) | cont_release;
 
-    wire [7:0] ack_lead = acks_issued - send_head[67:60];
-    wire [4:0] send_lead = sends_issued - ack_head[88:84];
-    wire send_in_order = ~ack_lead[7];
-    wire ack_in_order = ~send_lead[4];
+    wire send_in_order = ~slot_wait_now[0];
+    wire ack_in_order = ~slot_blocks_ack[0] & ~slot_blocks_ack[1];
 
     wire send_ok = send_valid & accepting & send_in_order & grant_ok & (cpl_ok | ~send_uses_cpl);
     wire ack_ok = ack_head_valid & accepting & ack_in_order & cpl_ok & (rtx_ok | ~ack_uses_rtx) & (reserve_ok | ~ack_uses_continuation);
@@ -483,6 +562,13 @@ module event_intake #(
         issue_read <= ~|(grant & bypass);
         issue_distance <= ({2{send_take}} & distance[1:0]) | ({2{ack_take}} & distance[3:2]) | ({2{cont_take}} & distance[5:4]) | ({2{fire_take}} & distance[7:6]);
     end
+
+    function [4:0] bucket_of;
+        input [9:0] qp;
+        begin
+            bucket_of = qp[4:0] ^ qp[9:5];
+        end
+    endfunction
 
     function [3:0] lowest_one;
         input [3:0] request;

@@ -63,6 +63,7 @@ module sack_window #(
 
   wire is_open = (state == 2'd1);
   wire is_closed = (state == 2'd0);
+  wire is_error = (state == 2'd2);
 
   // event kinds
   wire kind_send = (event_kind == 4'd0);
@@ -445,7 +446,7 @@ module sack_window #(
   wire       retry_exhausted = timer_expired & (retry_raised > {1'b0, retry_limit});
   wire       timer_retransmit = timer_expired & ~retry_exhausted;
 
-  wire fatal_apply = kind_fatal & is_open;
+  wire fatal_apply = kind_fatal & is_error & (count != 3'd0);
   wire flush_all = kind_open | close_granted;
   wire drop_all = close_granted | fatal_apply | retry_exhausted;
 
@@ -489,6 +490,8 @@ module sack_window #(
         progress_out = 1'b1;
         mark_out = 1'b0;
       end
+      if (kind_fatal_nak)
+        state_out = 2'd2;
     end
     else if (kind_open) begin
       state_out = 2'd1;
