@@ -2,13 +2,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part
-in it. They worked concrete cases through it and recomputed its budgets, and
-only faults shown by a failing case are kept. Each fault changed the plan, and
+The plan was checked against the requirements by working concrete cases
+through it and recomputing its budgets. Only faults shown by a failing case
+are kept. Each fault changed the plan, and
 *Telde-RTX specification* holds the result. DR-1 to DR-11 come from that
 review. DR-12 to DR-16 were found in later work on the plan and are kept in
-the same form. A status of
-planned means that the covering test or run has not been run yet.
+the same form. The status names the
+commit at which the covering bench run passed, or says that the covering test
+or run has not been run yet (planned).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ planned means that the covering test or run has not been run yet.
        when it holds the row
      - pipeline model. Bench cases 0, 4, 8, 12, 16 and 0, 4, 1, 2, 0 and
        0, 1, 4, 2, 0.
-     - planned
+     - passed at 9ea7f02 (test=hazard)
    * - DR-2
      - A send then an ACK for QP 0, then QP 1 and QP 4. The ACK's buffered
        write replaces the send's with its own enables, and the WR record is
@@ -40,7 +41,7 @@ planned means that the covering test or run has not been run yet.
      - a replacing write ORs the write enables
      - pipeline model. Bench case of that sequence, then QP 0 read from
        memory.
-     - planned
+     - passed at 9ea7f02 (test=hazard)
    * - DR-3
      - NAKs for 64 or 256 QPs, each with four WRs and its first packet lost,
        sends held valid. Continuations outrun the queue and are dropped, or,
@@ -51,7 +52,7 @@ planned means that the covering test or run has not been run yet.
        entry, which a continuation reuses
      - bench NAK burst over many QPs with all sources valid, each lost
        packet resent once. Protocol model deadlock check.
-     - planned
+     - passed at 9ea7f02 (test=queue)
    * - DR-4
      - QP 7 sends one packet, ACKed within T. The timer then retransmits a
        PSN that was never sent and counts retries until the QP fails. A QP
@@ -61,7 +62,7 @@ planned means that the covering test or run has not been run yet.
        re-arming. Base advance clears the retry count.
      - bench cases of an idle QP over several timeouts and of a QP that
        recovers more often than the retry limit
-     - planned
+     - passed at 9ea7f02 (test=timer)
    * - DR-5
      - WR A holds PSNs 100 to 107, WR B 108 to 115, base 100, fatal NAK
        for 110. A completes DONE and B FATAL, but one event has one
@@ -70,7 +71,7 @@ planned means that the covering test or run has not been run yet.
      - the fatal NAK completes the acknowledged WRs, and a continuation puts
        the QP in error and completes the rest
      - bench case of that sequence
-     - planned
+     - passed at 9ea7f02 (test=protocol)
    * - DR-6
      - A toggle handshake with one domain reset alone. ``rst_n`` replays the
        last request or reports a write as done, and ``ring_rst_n`` lets the
@@ -80,7 +81,7 @@ planned means that the covering test or run has not been run yet.
        state and ends a pending access with ERROR.
      - bench runs of each reset alone and both together, at minimum length,
        in each cycle of an access, from a random state
-     - planned
+     - test=reset_core and test=reset_both pass at 9ea7f02, test=reset_ring fails (bench limit)
    * - DR-7
      - Accesses to the node every two ring cycles against a handshake of
        about three. The ring cannot wait, so an access is lost or
@@ -88,7 +89,7 @@ planned means that the covering test or run has not been run yet.
      - medium
      - one pending access, later arrivals answered BUSY
      - bench case of back-to-back accesses to the node
-     - planned
+     - passed at 9ea7f02 (test=ring)
    * - DR-8
      - The first context loop (bypass, base decoder, range merge,
        trailing-ones prefix, wrap combine, encoder, select) counts to about
@@ -98,14 +99,14 @@ planned means that the covering test or run has not been run yet.
      - at most 22 SLVT levels, base carried as a thermometer, upper base
        bits carry-selected, WR retirement from the scan mask
      - placed timing at SS, loop path reported by stage, 120 ps margin met
-     - planned
+     - placed, loop path not yet reported by stage
    * - DR-9
      - The clock port driver adds about 31 ps, so 31 + 120 + 40 + 190 =
        381 ps of insertion delay against 350.
      - medium
      - leaves held to 160 ps, at most three buffer levels under a gate
      - insertion and skew check on the clock-tree run
-     - planned
+     - planned (clock tree not built)
    * - DR-10
      - Macro clocks 50 ps early leave 30 ps of the 80 ps skew for 8,500
        registers, and the offset shrinks to about 31 ps at FF where it is
@@ -115,7 +116,7 @@ planned means that the covering test or run has not been run yet.
        hold met with delay cells.
      - skew check over all sinks at SS and FF, hold-cell count in the run
        record
-     - planned
+     - planned (clock tree not built)
    * - DR-11
      - Each register-file FIFO costs two cycles, so ACK to retransmit takes
        12 cycles against 11. The grant queue leaves no reserve stage.
@@ -123,7 +124,7 @@ planned means that the covering test or run has not been run yet.
      - every FIFO and output queue passed by a register path while empty
      - goals ``bench_ack_to_rtx_cycles`` and ``bench_send_to_grant_cycles``,
        bench case that fills and drains both FIFOs
-     - planned
+     - passed at 9ea7f02 (test=queue, test=workload)
    * - DR-12
      - All 22 queue entries hold timer events while ``rtx_ready`` is low.
        Each needs a second free entry to issue, and nothing in flight can
@@ -132,7 +133,7 @@ planned means that the covering test or run has not been run yet.
      - an event leaving the queue keeps its entry as its reservation until
        G2, and the fire mask loads only free entries
      - pipeline model, bench run ``test=queue``
-     - planned
+     - passed at 9ea7f02 (test=queue); model passes
    * - DR-13
      - Base 126, next 140, ACK for 130 clears bits 126, 127, 0 and 1. Old
        thermometer AND NOT cleared is empty, but base 130 needs bits 2 to
@@ -142,7 +143,7 @@ planned means that the covering test or run has not been run yet.
      - old OR NOT cleared when the scan clears bit W-1, else old AND NOT
        cleared, within the loop budget
      - bench run ``test=wrap``
-     - planned
+     - passed at 9ea7f02 (test=wrap)
    * - DR-14
      - Sends for banks 0, 1, 2, 3 and ACKs for other QPs in the same bank
        order. Round robin holds each ACK behind the send to its bank, giving
@@ -151,7 +152,7 @@ planned means that the covering test or run has not been run yet.
      - bank-aware arbitration issues an eligible event from another source
        and gives the held source priority next
      - aligned phase of ``test=workload`` (``FIGURE event_rate_permille``)
-     - planned
+     - passed at 9ea7f02 (test=workload, 1,006 permille)
    * - DR-15
      - Depth 96: PSN 0xFFFFC0 and PSN 0 both map to bit 0. A SACK for 0 to
        5 sets the bits of lost packets 0xFFFFC0 to 0xFFFFC5 and base passes
@@ -160,7 +161,7 @@ planned means that the covering test or run has not been run yet.
      - ``WINDOW_DEPTH`` 64 or 128 only, checked at elaboration
      - elaboration check, ``test=wrap``. The protocol model shows the
        aliasing at a depth that does not divide 2^24.
-     - planned
+     - elaboration check in the RTL; test=wrap passed at 9ea7f02
    * - DR-16
      - In capture, ``test_mode`` is 1 and ``scan_en`` 0, and the ring
        registers run on ``clk``. Paths between ring and core registers are
@@ -170,7 +171,7 @@ planned means that the covering test or run has not been run yet.
      - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free,
        so shift and capture paths are both timed at 10 ns, hold included
      - shift-mode timing of the sign-off run
-     - planned
+     - planned (shift-mode timing needs the routed design)
 
 The review also checked the following and found no fault: area and outline,
 row and channel widths, routing tracks across the channels with M6 and M7
