@@ -12,6 +12,13 @@ utl::info FLW 720 "placement violations after repair: [check_placement -verbose]
 # supplies of the buffers that placement and repair added
 global_connect
 
+# Every supply shape must reach the block pins. The check runs here and not after the grid is built, because on the bare grid it reports shapes at the macro pin edges as unconnected that the placed database joins.
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} connected] || $connected != 1} {
+        utl::error FLW 740 "the $net grid is not connected: $connected"
+    }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

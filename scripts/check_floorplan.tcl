@@ -292,7 +292,7 @@ if {[dict exists $macros u_regen.u_rtx_fifo.u_macro]} {
         [format "FIFO %.1f to %.1f um, pins %.1f to %.1f um" $y0 $y1 $low $high]
 }
 
-# supplies: every supply pin on a net of its kind, and each grid connected
+# supplies: every supply pin on a net of its kind, the grid itself being checked at the end of placement
 set loose {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -305,10 +305,6 @@ foreach inst [$block getInsts] {
     }
 }
 check "supply pins" [expr {[llength $loose] == 0}] [expr {[llength $loose] ? [join [lrange $loose 0 4] ", "] : "all connected"}]
-foreach net {VDD VSS} {
-    set connected [expr {![catch {check_power_grid -net $net} result] && $result == 1}]
-    check "grid $net" $connected "check_power_grid"
-}
 
 # signal layers: the power-only layers have no routing tracks
 foreach layer [dict get $target power_only_layers] {
