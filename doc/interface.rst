@@ -573,6 +573,8 @@ Requests that meet
        the two orders. One event a cycle is kept.
    * - a send and an ACK for one QP, handshakes more than 3 cycles apart
      - handshake order
+   * - a send and an ACK for different QPs
+     - either order, whatever the distance
    * - a timer event and an ACK for one QP
      - either order. An ACK processed first sets progress, so the timer event
        only re-arms.

@@ -554,7 +554,9 @@ Order
 Events of one source are processed in the order of their handshakes. A send
 and an ACK event for the same QP whose handshakes are at most 3 cycles apart
 may be processed in either order, and the outcome equals one of the two
-orders. Further apart, they are processed in handshake order. A timer event
+orders. Further apart, they are processed in handshake order. Sends and ACK
+events for different QPs are not ordered against each other, so a send never
+waits behind ACKs of other QPs. A timer event
 and an ACK for one QP may be processed in either order, as may a continuation
 and a new event for its QP, since the continuation checks the state again.
 Grants leave in the processing order of their sends, and completions and
