@@ -34,3 +34,12 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - 6,148 at synthesis
      - :doc:`place-2`
+   * - place-3
+     - detailed placement
+     - +46.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 6,531 at synthesis
+     - :doc:`place-3`

@@ -10,18 +10,18 @@ The specification is in doc/spec.rst and the ports and registers in doc/interfac
 
 The design is not signed off. The RTL, testbench, constraints and flow are at full size, and the flow has been taken through detailed placement. The clock tree, routing, the GDS and a complete sign-off run have not been made yet.
 
-Each row names the run and the commit that gave its figure. The placement figures come from commit 26b8664; the RTL changed in the intake and the execute stage at 9ea7f02, and the placement of that commit is the next run.
+Each row names the run and the commit that gave its figure. Commit ee7b3f0 has the RTL of 9ea7f02; the commits after it change documents only.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns) | placed: worst setup slack +23.1 ps, TNS 0 (flow constraints, after placement repair) | run place-2, commit 26b8664 |
-| setup margin after placement | 120 ps | +23.1 ps: missed by 97 ps | run place-2, commit 26b8664 |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns) | placed: worst setup slack +46.5 ps, TNS 0 (flow constraints, ideal clock, after placement repair) | run place-3, commit ee7b3f0 |
+| setup margin after placement | 120 ps | +46.5 ps: missed by 73.5 ps | run place-3, commit ee7b3f0 |
 | margins after CTS, global route, sign-off | 70, 35, 0 ps | not run yet | |
-| cells at first synthesis | about 50,000 | 50,298 (6,878 flip-flops, 92 clock gates) | run synthesis-1, commit 26b8664 |
-| macros placed | 16 | 16 | run place-2, commit 26b8664 |
-| outline | 3:2, 53% starting utilization | core 298.8 x 197.6 um, 53.0% | run place-2, commit 26b8664 |
-| SLVT share | at most 35% | 13.0% of logic instances (placed) | run place-2, commit 26b8664 |
-| scan | 24 chains within 5% | 24 chains of 286 to 287 flip-flops (0.3%) | run place-2, commit 26b8664 |
+| cells at first synthesis | about 50,000 | 53,528 (7,157 flip-flops, 92 clock gates); 50,298 at the first synthesis | run place-3, commit ee7b3f0; run synthesis-1 |
+| macros placed | 16 | 16 | run place-3, commit ee7b3f0 |
+| outline | 3:2, 53% starting utilization | core 300.5 x 198.7 um, 53.1% | run place-3, commit ee7b3f0 |
+| SLVT share | at most 35% | 12.5% of 58,267 logic instances (placed) | run place-3, commit ee7b3f0 |
+| scan | 24 chains within 5% | 24 chains of 298 to 299 flip-flops (0.3%) | run place-3, commit ee7b3f0 |
 | sustained event rate | 1,000 permille | 1,006 permille | bench test=workload, commit 9ea7f02 |
 | run of different QPs in one bank | 500 permille | 500 permille | bench test=workload, commit 9ea7f02 |
 | send to grant | 7 cycles | 5 cycles | bench test=workload, commit 9ea7f02 |
