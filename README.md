@@ -54,7 +54,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench`, then the flow from synthesis through detailed placement, the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It takes about 25 minutes on 8 threads.
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench`, then the flow from synthesis through detailed placement, the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took about 40 minutes on 8 threads from a clean clone, with other runs on the machine.
 
 | target | what it builds |
 |---|---|
