@@ -473,7 +473,7 @@ order.
    * SACK: a run starts at base if the mark is 0 and some bitmap bit is still
      set, which means a packet above the first hole has been acknowledged.
    * ACK: no run.
-   * FATAL_NAK: no run. The event posts a FATAL continuation.
+   * FATAL_NAK: no run. The QP goes to ERROR in this event, and the event posts a FATAL continuation.
 
    When a run starts, mark = 1.
 
@@ -545,8 +545,10 @@ except as stated here.
      - otherwise
      - none
 
-A fatal NAK thus first completes the WRs that it acknowledges as DONE, and
-its continuation then completes the rest as FATAL.
+A fatal NAK thus first completes the WRs that it acknowledges as DONE and puts
+the QP in ERROR. Its continuation completes the rest as FATAL only while the QP
+is still in ERROR with WRs outstanding, so an OPEN or CLOSE in between (which
+completes them FLUSHED) is never undone by it.
 
 Order
 -----
