@@ -441,22 +441,25 @@ package telde_rtx_scoreboard_pkg;
       end
     endfunction
 
-    // Explain one output of a QP. When no world does, a timer event is tried at each step that a world has taken
-    // since one became possible, because the engine may have run it before inputs that the bench saw earlier.
+    // Explain one output of a QP. For every world that does not explain it, a timer event is tried at each step that
+    // the world has taken since one became possible, because the engine may have run it before inputs that the bench
+    // saw earlier. Another world explaining the output does not rule this one out.
     function void observe(logic [9:0] qp, int stream, logic [63:0] value, longint cycle, string seen);
       qp_world kept[$];
       if (abandoned[qp]) return;
-      foreach (worlds[qp][i]) explain(worlds[qp][i], qp, stream, value, cycle, kept);
-      if (kept.size() == 0 && stream != 0 && timers_possible)
-        foreach (worlds[qp][i])
-          if (worlds[qp][i].start != null)
-            foreach (worlds[qp][i].history[position])
-              for (int late = 0; late < 2; late++) begin
-                qp_world replayed;
-                replayed = worlds[qp][i].replay(position, late ? worlds[qp][i].history.size() : position, qp, retry_limit,
-                                                cycle);
-                if (replayed != null) explain(replayed, qp, stream, value, cycle, kept);
-              end
+      foreach (worlds[qp][i]) begin
+        int explained;
+        explained = kept.size();
+        explain(worlds[qp][i], qp, stream, value, cycle, kept);
+        if (kept.size() == explained && stream != 0 && timers_possible && worlds[qp][i].start != null)
+          foreach (worlds[qp][i].history[position])
+            for (int late = 0; late < 2; late++) begin
+              qp_world replayed;
+              replayed = worlds[qp][i].replay(position, late ? worlds[qp][i].history.size() : position, qp, retry_limit,
+                                              cycle);
+              if (replayed != null) explain(replayed, qp, stream, value, cycle, kept);
+            end
+      end
       if (kept.size() == 0) begin
         string text;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);

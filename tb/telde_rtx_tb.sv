@@ -37,9 +37,9 @@ module telde_rtx_tb;
 
   // ports
 
-  logic clk;
+  logic clk = 1'b0;
   logic rst_n;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   logic ring_rst_n;
   logic send_req_valid;
   logic send_req_ready;
