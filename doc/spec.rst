@@ -1011,3 +1011,19 @@ RTL freeze
 
 The RTL is frozen at commit 23269bc. A later change to rtl/ needs a reason
 from a run report, a review or a failing test, and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The bank macros' write data and write row are chosen by whether the
+       W1 write is for that bank, without the issue decision. A bank that is
+       read ignores both.
+     - Sign-off of run route-2 at SS: -158 ps from the intake's issue
+       registers into the bank macros' write data.
+   * - The spare registers of the ACK and retransmit queues are written at a
+       write pointer and read at a read pointer, and the consumer's ready
+       selects only the head register's load and the pointers.
+     - Global route of run route-2: -60.5 ps from ``rtx_ready``, which
+       reached about 200 flip-flop inputs.

@@ -108,8 +108,10 @@ module context_pipeline #(
       wire                   from_w1 = w1_here & ~bank_read[bank];
       wire                   from_buffer = buffer_here & ~bank_read[bank] & ~w1_here;
       wire [2:0]             write_enables = from_w1 ? (w1_enable | (buffer_here ? buffer_enable : 3'd0)) : (from_buffer ? buffer_enable : 3'd0);
-      wire [7:0]             write_row = from_w1 ? w1_row : buffer_row;
-      wire [STATE_WIDTH-1:0] write_state = from_w1 ? w1_state : buffer_state;
+      // a bank that is read ignores its write data and row, so they are chosen
+      // without the issue decision
+      wire [7:0]             write_row = w1_here ? w1_row : buffer_row;
+      wire [STATE_WIDTH-1:0] write_state = w1_here ? w1_state : buffer_state;
       wire [127:0]           ctx_word = write_state[60:0];
       wire [127:0]           bmp_word = write_state[BITMAP_LOW +: W];
       wire [255:0]           wr_word;

@@ -21,6 +21,8 @@ module regfile_fifo #(
     reg [1:0] spare_count;
     reg [WIDTH-1:0] spare0;
     reg [WIDTH-1:0] spare1;
+    reg spare_read;
+    reg spare_write;
     reg [6:0] stored;
     reg read_pending;
 
@@ -29,44 +31,46 @@ module regfile_fifo #(
     wire arrival = read_pending | (push & bypass);
     wire [WIDTH-1:0] arrival_data = read_pending ? store_read_data : push_data;
     wire head_free = ~head_valid | pop;
+    wire spare_ready = (spare_count != 2'd0);
+    wire [WIDTH-1:0] spare_data = spare_read ? spare1 : spare0;
+    wire [WIDTH-1:0] head_next = spare_ready ? spare_data : arrival_data;
+    wire head_load = head_free & (spare_ready | arrival);
+    wire spare_kept = arrival & ~(head_free & ~spare_ready);
+    wire spare_taken = head_free & spare_ready;
     wire [2:0] held = {2'b00, head_valid} + {1'b0, spare_count} + {2'b00, read_pending};
 
     assign store_write = push & ~bypass;
     assign store_read = ~store_empty & (held <= 3'd2);
 
-    // head and spares, oldest first
+    // head register
+    // pop selects between the held word and one prepared from registers, so
+    // the consumer's ready reaches the head and a few pointers, never the spares.
     always @(posedge clk) begin
         if (rst) begin
             head_valid <= 1'b0;
         end else if (head_free) begin
-            head_valid <= (spare_count != 2'd0) | arrival;
+            head_valid <= spare_ready | arrival;
         end
     end
 
     always @(posedge clk) begin
-        if (head_free) begin
-            if (spare_count != 2'd0) begin
-                head_data <= spare0;
-            end else if (arrival) begin
-                head_data <= arrival_data;
-            end
+        if (head_load) begin
+            head_data <= head_next;
         end
     end
 
+    // spare ring
+    // every arrival is written at the write pointer, which moves only when the
+    // word stays. at most three words are held, so a full ring is written only
+    // in the cycle its oldest word moves to the head.
     always @(posedge clk) begin
-        if (head_free) begin
-            if (spare_count == 2'd2) begin
-                spare0 <= spare1;
-            end else if (arrival & (spare_count == 2'd1)) begin
-                spare0 <= arrival_data;
-            end
-        end else if (arrival & (spare_count == 2'd0)) begin
+        if (arrival & ~spare_write) begin
             spare0 <= arrival_data;
         end
     end
 
     always @(posedge clk) begin
-        if (arrival & ~head_free & (spare_count == 2'd1)) begin
+        if (arrival & spare_write) begin
             spare1 <= arrival_data;
         end
     end
@@ -74,10 +78,12 @@ module regfile_fifo #(
     always @(posedge clk) begin
         if (rst) begin
             spare_count <= 2'd0;
-        end else if (head_free) begin
-            spare_count <= spare_count - {1'b0, spare_count != 2'd0} + {1'b0, arrival & (spare_count != 2'd0)};
+            spare_read <= 1'b0;
+            spare_write <= 1'b0;
         end else begin
-            spare_count <= spare_count + {1'b0, arrival};
+            spare_count <= spare_count + {1'b0, spare_kept} - {1'b0, spare_taken};
+            spare_read <= spare_read ^ spare_taken;
+            spare_write <= spare_write ^ spare_kept;
         end
     end
 

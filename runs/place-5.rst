@@ -1,0 +1,47 @@
+=============================================
+place-5: write-data select and queue pointers
+=============================================
+
+Two RTL changes answer paths that route-2 reported after the freeze:
+
+- the bank macros' write data and write row are selected by whether the W1
+  write is for that bank, so the intake's issue decision no longer reaches
+  the 512-bit write multiplexer (sign-off of route-2: -158 ps into
+  ``u_pipe.u_bmp3.u_macro`` write data);
+- the two spare registers behind the head of the ACK and retransmit queues
+  became a two-entry ring with read and write pointers. Every arrival is
+  written at the write pointer, and the consumer's ready selects only the
+  head register's load and the pointers (global route of route-2: -60.5 ps
+  from ``rtx_ready``, which reached about 200 flip-flop inputs). The port
+  register stays at the pin.
+
+Before the trial, a bounded equivalence check (Yosys ``miter`` and ``sat``,
+24 cycles from reset, width 4, register-file data free) found no difference
+between the old and the new queue at their ports. The twelve bench runs
+passed with the new RTL. The RTL then went through synthesis and placement
+with the flow of commit 1127211 on 4 threads, and the same paths were
+reported on both placed databases with placement parasitics and ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, SS
+     - RTL of 1127211 (run signoff-1)
+     - new RTL (this trial)
+   * - from ``rtx_ready``
+     - +148.1 ps
+     - +178.6 ps
+   * - into the bank macros' write data
+     - +199.1 ps (from ``u_intake.issue_qp[1]``)
+     - +255.3 ps (from the core reset synchronizer)
+   * - worst setup slack (``scripts/worst_paths.tcl``)
+     - +107.4 ps, context loop
+     - +70.3 ps, context loop (``u_pipe.r_psn_l[1]`` to
+       ``u_pipe.c_first_to_end[96]``)
+
+Both targeted paths gained 30 to 56 ps. The worst path of the trial lies in
+the context loop, whose logic the change does not touch, and is 37 ps worse
+than in the placement of run signoff-1; the cause of that spread between two
+placements has not been found. The new RTL has not been taken past
+placement.
