@@ -51,6 +51,48 @@ foreach item $::macro_clock_stand_ins {
 detailed_placement {*}$::env(LEGALIZE_ARGS)
 global_connect
 
+# The tree builder's repair of the root net from the clk pin takes buffers from the whole library, and chose
+# SLVT ones in route-2 and later, against the rule of LVT and RVT clock cells. Each SLVT cell on a clock
+# network is swapped for its LVT twin, which has the same footprint.
+proc clock_network_cells {net cells} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[lsearch -exact $cells $inst] >= 0} {
+            continue
+        }
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set cells [clock_network_cells [$output getNet] $cells]
+            }
+        }
+    }
+    return $cells
+}
+set swapped 0
+foreach port {clk ring_clk} {
+    set net [[$block findBTerm $port] getNet]
+    foreach inst [clock_network_cells $net {}] {
+        set name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $name]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
+        if {$twin eq "NULL"} {
+            utl::error FLW 759 "no LVT twin for clock cell [$inst getName] ($name)"
+        }
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+utl::info FLW 760 "$swapped SLVT clock cells swapped for LVT"
+
 # Port budgets follow the built tree, so the constraints are read again with propagated clocks.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
