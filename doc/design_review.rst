@@ -6,8 +6,8 @@ The plan was checked against the requirements by working concrete cases
 through it and recomputing its budgets. Only faults shown by a failing case
 are kept. Each fault changed the plan, and
 *Telde-RTX specification* holds the result. DR-1 to DR-11 come from that
-review. DR-12 to DR-16 were found in later work on the plan and are kept in
-the same form. The status names the
+review. DR-12 to DR-16 were found in later work on the plan, and DR-17 in
+the bench after RTL freeze. They are kept in the same form. The status names the
 commit at which the covering bench run passed, or says that the covering test
 or run has not been run yet (planned).
 
@@ -172,6 +172,18 @@ or run has not been run yet (planned).
        so shift and capture paths are both timed at 10 ns, hold included
      - shift-mode timing of the sign-off run
      - planned (shift-mode timing needs the routed design)
+   * - DR-17
+     - Base 0x40, next 0x48, SACK for 0x800046 to 0x800047. The range lies
+       half the PSN space away and covers no PSN of the window, but the
+       RTL takes F as at or before base and L+1 as at or after next, clips
+       the range to the whole window and retires the WR.
+     - medium
+     - none yet. The clipped range must also be checked to reach the
+       window (L at or after base, F before next) in the X-stage compares,
+       which has not been designed or timed
+     - bench case ``half_space_sack`` in ``test=wrap``, run only with
+       ``+half_space_sack`` because it fails on the RTL
+     - fails on the RTL; not among the twelve runs
 
 The review also checked the following and found no fault: area and outline,
 row and channel widths, routing tracks across the channels with M6 and M7
