@@ -175,15 +175,17 @@ or run has not been run yet (planned).
    * - DR-17
      - Base 0x40, next 0x48, SACK for 0x800046 to 0x800047. The range lies
        half the PSN space away and covers no PSN of the window, but the
-       RTL takes F as at or before base and L+1 as at or after next, clips
-       the range to the whole window and retires the WR.
+       RTL took F as at or before base and L+1 as at or after next, clipped
+       the range to the whole window and retired the WR.
      - medium
-     - none yet. The clipped range must also be checked to reach the
-       window (L at or after base, F before next) in the X-stage compares,
-       which has not been designed or timed
-     - bench case ``half_space_sack`` in ``test=wrap``, run only with
-       ``+half_space_sack`` because it fails on the RTL
-     - fails on the RTL; not among the twelve runs
+     - the range applies only when F is before next and L+1 is after base,
+       from compares that X already has. The specification states the rule
+       by the range's ends, which equals the per-PSN rule for every range of
+       at most 2^23 - W PSNs and sets no bit that a longer range does not
+       name
+     - bench cases ``half_space_sack`` and three edge cases in ``test=wrap``
+     - passed at the commit that adds the fix (test=wrap); not yet through
+       the flow
 
 The review also checked the following and found no fault: area and outline,
 row and channel widths, routing tracks across the channels with M6 and M7

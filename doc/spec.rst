@@ -455,9 +455,16 @@ order.
 1. The cumulative PSN P is applied when it lies in [base, next]. Every PSN
    before P is then acknowledged. A P outside that range is stale or bogus
    and is ignored, and the rest of the event still applies.
-2. A SACK sets the bitmap bits of every PSN in [F, L] that lies in
-   [base, next). A range that reaches outside the window is clipped to it,
-   and F after L gives an empty range. Other kinds set no bits.
+2. A SACK range [F, L] applies when L is not before F, F is before next
+   and L + 1 is after base. It sets the bitmap bits of the PSNs from the
+   later of F and base up to, not including, the earlier of L + 1 and next.
+   Other kinds set no bits. The ends are compared with the window, and not
+   each PSN with the ends, because the PSN order is not transitive across
+   half the PSN space (F can be before base while (x - F) mod 2^24 is at
+   least 2^23 for a PSN x of the window). For a range of at most 2^23 - W
+   PSNs the bits set are exactly those of the window PSNs x for which F is
+   at or before x and x is at or before L. A longer range sets either the
+   same bits or none.
 3. Base moves to the first PSN at or after max(base, P) that is not
    acknowledged, or to next if there is none. A set bitmap bit counts as
    acknowledged, and the bits that base passes are cleared. Where P was
@@ -1027,3 +1034,7 @@ from a run report, a review or a failing test, and is listed here with it.
        selects only the head register's load and the pointers.
      - Global route of run route-2: -60.5 ps from ``rtx_ready``, which
        reached about 200 flip-flop inputs.
+   * - A SACK range applies only when F is before next and L+1 is after
+       base (DR-17).
+     - Bench case ``half_space_sack``: a range half the PSN space from the
+       window set every bit of the window.

@@ -181,9 +181,10 @@ module sack_window #(
   wire range_from_base = ~first_after_base;
   wire range_from_first = first_after_base & first_below_next;
   wire range_to_next = ~end_below_next;
-  wire range_to_end = end_after_base & end_below_next;
-  wire range_applies = apply_range & (range_from_base | range_from_first) & (range_to_next | range_to_end) & ~(range_from_base & range_to_next & window_empty);
 
+  // serial order does not carry across half the PSN space, so a range with F at or before base and L+1 at or
+  // after next can still miss the whole window, and it applies only when it reaches the window from both ends
+  wire range_applies = apply_range & first_below_next & end_after_base & ~window_empty;
   wire [W-1:0] range_clipped = range_from_base ? (range_to_next ? window_mask : base_to_end) : (range_to_next ? first_to_next : first_to_end);
   wire [W-1:0] sack_mask = range_applies ? range_clipped : {W{1'b0}};
 

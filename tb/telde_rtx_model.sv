@@ -346,6 +346,8 @@ package telde_rtx_model_pkg;
     logic [23:0] cumulative;
     logic [23:0] first;
     logic [23:0] last;
+    logic [23:0] range_from;
+    logic [23:0] range_to;
     logic [23:0] old_base;
     logic [23:0] position;
     logic [2:0] retired;
@@ -363,10 +365,11 @@ package telde_rtx_model_pkg;
     position = qp_context.base;
     if (psn_distance(qp_context.base, cumulative) <= psn_distance(qp_context.base, qp_context.next)) position = cumulative;
 
-    // selective range, clipped to the window
-    if (kind == KIND_SACK && psn_at_or_before(first, last)) begin
-      for (logic [23:0] psn = qp_context.base; psn != qp_context.next; psn = psn + 1)
-        if (psn_at_or_before(first, psn) && psn_at_or_before(psn, last)) qp_context.bitmap[psn % WINDOW] = 1;
+    // selective range, clipped to the window by its ends
+    if (kind == KIND_SACK && !psn_before(last, first) && psn_before(first, qp_context.next) && psn_before(qp_context.base, last + 24'd1)) begin
+      range_from = psn_before(qp_context.base, first) ? first : qp_context.base;
+      range_to = psn_before(last + 24'd1, qp_context.next) ? last + 24'd1 : qp_context.next;
+      for (logic [23:0] psn = range_from; psn != range_to; psn = psn + 1) qp_context.bitmap[psn % WINDOW] = 1;
     end
 
     // window advance

@@ -542,11 +542,10 @@ task automatic test_wrap();
     settle(8);
   end
 
-  // a SACK whose end lies half the PSN space past next covers nothing
-  // the RTL takes such an end as at or after next and sets the whole window, so the case runs only on request
-  if ($test$plusargs("half_space_sack")) half_space_sack();
+  half_space_sack();
 endtask
 
+// SACK ranges with an end about half the PSN space from the window
 task automatic half_space_sack();
   open_qp(42, 24'h40);
   send(OP_SEND, 42, 420, 8);
@@ -557,6 +556,42 @@ task automatic half_space_sack();
   settle();
   ack(KIND_ACK, 42, 24'h48);
   expect_cpl(42, 420, 1, CPL_DONE);
+  settle();
+
+  // F from base + 2^23 + 1 to next + 2^23 is not before next, and one past that is before base
+  open_qp(43, 24'h40);
+  send(OP_SEND, 43, 430, 8);
+  settle();
+  ack(KIND_SACK, 43, 24'h40, 24'h80_0048, 24'h47);
+  ack(KIND_SACK, 43, 24'h40, 24'h80_0043, 24'h42);
+  settle();
+  ack(KIND_NAK, 43, 24'h40);
+  expect_rtx(43, 430, 24'h40, 0, 8);
+  settle();
+  ack(KIND_SACK, 43, 24'h40, 24'h80_0049, 24'h47);
+  expect_cpl(43, 430, 1, CPL_DONE);
+  settle();
+
+  // L + 1 at base + 2^23 or just past it is not after base, and one below it is
+  open_qp(44, 24'h40);
+  send(OP_SEND, 44, 440, 8);
+  settle();
+  ack(KIND_SACK, 44, 24'h40, 24'h41, 24'h80_0040);
+  ack(KIND_SACK, 44, 24'h40, 24'h41, 24'h80_003F);
+  settle();
+  ack(KIND_SACK, 44, 24'h40, 24'h41, 24'h80_003E);
+  expect_rtx(44, 440, 24'h40, 0, 1);
+  settle();
+  ack(KIND_ACK, 44, 24'h41);
+  expect_cpl(44, 440, 1, CPL_DONE);
+  settle();
+
+  // ends exactly half the PSN space apart, so L is not before F and the range covers the window
+  open_qp(45, 24'h40);
+  send(OP_SEND, 45, 450, 8);
+  settle();
+  ack(KIND_SACK, 45, 24'h40, 24'h3E, 24'h80_003E);
+  expect_cpl(45, 450, 1, CPL_DONE);
   settle();
 endtask
 
