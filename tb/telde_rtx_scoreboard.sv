@@ -5,7 +5,7 @@ package telde_rtx_scoreboard_pkg;
   import telde_rtx_model_pkg::*;
 
   localparam int REORDER_CYCLES = 3;
-  localparam int WORLD_LIMIT = 256;
+  localparam int WORLD_LIMIT = 1024;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   typedef struct packed {
@@ -178,23 +178,53 @@ package telde_rtx_scoreboard_pkg;
       return 0;
     endfunction
 
-    // The same steps from the start, with a timer event placed before step position and the continuations
-    // then pending run either at once or after the last step. The event may have been processed
+    // The same steps from the start, with a timer event placed before step position and the first drain
+    // continuations then pending run right after it. The others run where the recorded steps or a later output
+    // place them, so a chain of continuations may straddle an event of its QP. The event may have been processed
     // before inputs that were accepted before its deadline, so the timeout is judged at the cycle of the output
-    // that it explains.
-    function qp_world replay(int position, int drain, logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
+    // that it explains. Exhausted is set when no larger drain can give another world.
+    function qp_world replay(int position, int drain, logic [9:0] qp, logic [3:0] retry_limit, longint cycle,
+                             ref bit exhausted);
       qp_world walker;
+      exhausted = 1;
       walker = start.copy();
       foreach (history[i]) begin
         if (i == position) begin
           if (!walker.timer_due(cycle)) return null;
           if (!walker.timer_with_output(qp, retry_limit, history[i].cycle)) return null;
+          exhausted = 0;
+          for (int count = 0; count < drain; count++) begin
+            if (walker.pending.size() == 0) begin
+              exhausted = 1;
+              return null;
+            end
+            walker.apply_pending(qp, history[i].cycle);
+          end
         end
-        if (i == drain) while (walker.pending.size() != 0) walker.apply_pending(qp, history[i].cycle);
+        if (history[i].kind == STEP_PENDING && walker.pending.size() == 0) continue;
         if (!walker.perform(history[i])) return null;
       end
       walker.inputs = inputs;
       return walker;
+    endfunction
+
+    // Worlds of equal state are kept once, with the earliest arming cycles of the group.
+    static function void merge_list(ref qp_world list[$]);
+      qp_world kept[$];
+      int seen[string];
+      if (list.size() < 2) return;
+      foreach (list[i]) begin
+        string key;
+        key = list[i].signature();
+        if (!seen.exists(key)) begin
+          seen[key] = kept.size();
+          kept.push_back(list[i]);
+        end else begin
+          if (list[i].armed_at < kept[seen[key]].armed_at) kept[seen[key]].armed_at = list[i].armed_at;
+          if (list[i].armed_before < kept[seen[key]].armed_before) kept[seen[key]].armed_before = list[i].armed_before;
+        end
+      end
+      list = kept;
     endfunction
 
     function bit waiting(int stream);
@@ -393,23 +423,9 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     function void merge(logic [9:0] qp);
-      qp_world kept[$];
-      int seen[string];
-      if (worlds[qp].size() < 2) return;
-      foreach (worlds[qp][i]) begin
-        string key;
-        key = worlds[qp][i].signature();
-        if (!seen.exists(key)) begin
-          seen[key] = kept.size();
-          kept.push_back(worlds[qp][i]);
-        end else begin
-          if (worlds[qp][i].armed_at < kept[seen[key]].armed_at) kept[seen[key]].armed_at = worlds[qp][i].armed_at;
-          if (worlds[qp][i].armed_before < kept[seen[key]].armed_before)
-            kept[seen[key]].armed_before = worlds[qp][i].armed_before;
-        end
-      end
-      worlds[qp] = kept;
-      if (kept.size() > WORLD_LIMIT) report($sformatf("qp %0d: %0d possible event orders remain", qp, kept.size()));
+      qp_world::merge_list(worlds[qp]);
+      if (worlds[qp].size() > WORLD_LIMIT)
+        report($sformatf("qp %0d: %0d possible event orders remain", qp, worlds[qp].size()));
     endfunction
 
     // outputs
@@ -452,13 +468,18 @@ package telde_rtx_scoreboard_pkg;
         explained = kept.size();
         explain(worlds[qp][i], qp, stream, value, cycle, kept);
         if (kept.size() == explained && stream != 0 && timers_possible && worlds[qp][i].start != null)
-          foreach (worlds[qp][i].history[position])
-            for (int late = 0; late < 2; late++) begin
+          foreach (worlds[qp][i].history[position]) begin
+            bit exhausted;
+            exhausted = 0;
+            for (int drain = 0; !exhausted; drain++) begin
               qp_world replayed;
-              replayed = worlds[qp][i].replay(position, late ? worlds[qp][i].history.size() : position, qp, retry_limit,
-                                              cycle);
+              replayed = worlds[qp][i].replay(position, drain, qp, retry_limit, cycle, exhausted);
               if (replayed != null) explain(replayed, qp, stream, value, cycle, kept);
             end
+          end
+
+        // replays repeat one another, so equal worlds are merged before the next world adds more
+        if (kept.size() > explained + 1) qp_world::merge_list(kept);
       end
       if (kept.size() == 0) begin
         string text;
