@@ -56,6 +56,10 @@ export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 120
+# Placement's repair buffered nets of up to 95 loads to the 320 ps slew limit on estimated wires, and 161 pins
+# ended up to 83 ps over it once routed (run signoff-1), so design repair keeps a margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export SKIP_LAST_GASP = 1
 export SKIP_REPORT_METRICS = 1
 

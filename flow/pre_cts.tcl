@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clock_gate_split.tcl]
 # The clones share their gate's enable and test-enable nets, which now reach across the region, so those nets
 # are buffered again. Left alone they reached 1.29 ns of slew at SS in route-2.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # The tree builder puts macro clock pins on a macro tree of their own, clocked well before the registers. Each
 # macro's clock pins are therefore taken off the net and a stand-in flip-flop is placed at the pins, so that the
