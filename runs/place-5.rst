@@ -43,5 +43,13 @@ clocks.
 Both targeted paths gained 30 to 56 ps. The worst path of the trial lies in
 the context loop, whose logic the change does not touch, and is 37 ps worse
 than in the placement of run signoff-1; the cause of that spread between two
-placements has not been found. The new RTL has not been taken past
-placement.
+placements has not been found.
+
+The RTL of commit 2c393ae, which adds the SACK range check of DR-17 in the
+X stage, was placed in the same way. The placement hook reported a worst
+slack of +67.2 ps, and ``scripts/worst_paths.tcl`` +62.0 ps from
+``u_pipe.x_state[205]`` to ``u_pipe.x_cpl_data[24]`` (24 levels), again in
+the context loop. The three placements of this record lie 116.3, 87.2 and
+67.2 ps above zero by the hook's figure, so the placement margin of 120 ps
+is missed by more with each change; whether the DR-17 term or the spread
+between placements causes the last step has not been found.

@@ -88,3 +88,32 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; KLayout DRC and LVS pass
      - 9,117.5 (sign-off)
      - :doc:`route-2`
+   * - cts-2
+     - tree builder trials on route-2's placement, no repair
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as route-2
+     - :doc:`cts-2`
+   * - signoff-1 (1127211)
+     - ``make signoff`` from a clean checkout, GDS and a complete sign-off
+       run (SIGNOFF FAIL)
+     - +116.3 at placement, -1.2 after the tree, -76.8 at global route,
+       -146.0 at sign-off
+     - -9,990 at sign-off
+     - -23.1 at sign-off (4,070 hold buffers)
+     - none after 1 iteration
+     - 0 router markers; KLayout DRC and LVS pass
+     - 8,910.8 (sign-off)
+     - :doc:`signoff-1`
+   * - place-5 (2ed2b97, 2c393ae)
+     - detailed placement, 4 threads
+     - +87.2 and +67.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - as signoff-1
+     - :doc:`place-5`
