@@ -113,6 +113,16 @@ The verdict::
    * - goals
      - event rate 991 permille against 1,000 (open)
 
+With the pending list written from this run, the sign-off command was run
+again on the same checkout and databases (``signoff run signoff/telde_rtx.toml
+-j 8``, a separate output folder)::
+
+    SIGNOFF OPEN telde_rtx (not signed off): 24 passed; open: gatesim, slack, clocks, electrical, goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+so every remaining miss is on the list, and the record check passes against
+the figures that the first pass wrote to ``runs/signoff.csv``.
+
 Worst paths by mode and corner (``timing/MODE/CORNER/*.rpt``)::
 
     mode   corner  check  slack (ns)  startpoint -> endpoint

@@ -8,7 +8,7 @@ The specification is in doc/spec.rst, the ports and registers in doc/interface.r
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 23269bc; the later RTL changes, each with its reason, are listed in the specification's RTL freeze section. The latest complete run is signoff-1: `make signoff` from a clean checkout of commit 1127211 (RTL of 23269bc), built to GDS and judged by the sign-off command in both modes at every corner. It ended in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure, the project's own checks under keys without a colon. The figures below come from that run unless the row names another. Commits after 1127211 change the bench, the RTL (three changes after the freeze) and the flow; none of them has been through a run past placement.
+The design is not signed off. RTL freeze is declared at commit 23269bc; the later RTL changes, each with its reason, are listed in the specification's RTL freeze section. The latest complete run is signoff-1: `make signoff` from a clean checkout of commit 1127211 (RTL of 23269bc), built to GDS and judged by the sign-off command in both modes at every corner. It ended in SIGNOFF FAIL; with the pending list written from it, the same databases give SIGNOFF OPEN (24 passed), so every miss is listed in signoff/pending with its figure, the project's own checks under keys without a colon. The figures below come from that run unless the row names another. Commits after 1127211 change the bench, the RTL (three changes after the freeze) and the flow; none of them has been through a run past placement.
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
