@@ -282,7 +282,10 @@ Placement
 Global placement is timing-driven and routability-driven at a target density
 of 0.40, about twice the 21% that standard cells occupy beside the macros.
 Resizing follows, then detailed placement and a setup repair at the 120 ps
-placement margin (``flow/place_repair.tcl``), with legalization after it. The
+placement margin (``flow/place_repair.tcl``), with legalization after it.
+Design repair keeps a 30% slew and 20% capacitance margin (``SLEW_MARGIN``,
+``CAP_MARGIN``), because repair buffers of up to 95 loads that met the slew
+limit on estimated wires missed it by up to 83 ps once routed. The
 detailed placement stage sets no don't-use list of its own, so the hook sets
 it before repair. At the end it connects the supplies of every added buffer
 and runs ``check_power_grid`` on VDD and VSS, which stops the flow when a
@@ -299,7 +302,7 @@ splits its registers among the clones by halving the group along its wider
 side, each clone placed at the centre of its share. A gate of 834 registers
 otherwise needs five or six buffer levels below it, against the three that
 the insertion budget allows. The clones share the gate's clock, enable and
-test-enable nets.
+test-enable nets, which are then buffered again by design repair.
 
 The tree builder puts macro clock pins on a macro tree of their own, which
 in a trial clocked the SRAMs well apart from the registers. The pre-tree hook
@@ -308,17 +311,20 @@ places a stand-in flip-flop at them, so that the register tree reaches that
 spot. The hook also sets the clock wire estimate to M5, because the
 platform's 51 ohm/um is well above the layer that carries the tree.
 
-The tree is built from LVT and RVT buffers only, with sink clustering and
-level balancing. The post-tree hook (``flow/post_cts.tcl``) gives each macro
-a leaf buffer of its own, fed from the net that drove its stand-in's leaf,
-since several stand-ins can share one leaf and 25 fF a pin would break the
-clock slew limit there. A macro whose clock then arrives more than 20 ps
-after the mean of the register clocks (``MACRO_CLOCK_TOLERANCE``) takes its
-buffer's input from one level nearer the root until it is no longer late.
-The hook then reads the constraints again with propagated clocks, so that the
-port budgets follow the built tree, repairs setup at the 70 ps stage margin,
-and repairs hold at a 20 ps margin with the hold cells freed for that repair
-alone. The repair's own log line (RSZ-0032) gives the count of hold cells.
+The tree is built from LVT and RVT buffers, with sink clustering and without
+dummy loads. The tree builder's repair of the root net from the clk pin takes
+buffers from the whole library, so the post-tree hook swaps every SLVT cell
+on a clock network for its LVT twin of the same footprint. The hook
+(``flow/post_cts.tcl``) also gives each macro a leaf buffer of its own, fed
+from the net that drove its stand-in's leaf, since several stand-ins can
+share one leaf and 25 fF a pin would break the clock slew limit there. A
+macro whose clock then arrives more than 20 ps after the mean of the register
+clocks (``MACRO_CLOCK_TOLERANCE``) takes its buffer's input from one level
+nearer the root until it is no longer late. The hook then reads the
+constraints again with propagated clocks, so that the port budgets follow the
+built tree, repairs setup at the 70 ps stage margin, and repairs hold at a 20
+ps margin with the hold cells freed for that repair alone. The repair's own
+log line (RSZ-0032) gives the count of hold cells.
 
 A scripted trunk on M6 and M7 to two tap points, as the specification plans,
 was tried and is not used (see the run records). The design's registers lie
