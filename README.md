@@ -59,7 +59,7 @@ Closed:
 - `make signoff` from a clean checkout to GDS and a complete sign-off run (signoff-1, runs/signoff-1.rst), with the pending list written from it;
 - the layer RC table fitted to the extraction of the routed block (flow/layer_rc.tcl, from `scripts/rc_table.py`);
 - the own checks for scan shift, four-state reset, clock insertion and skew, and global route against extraction, each with a bad-input test that was seen to fail (`make test-checks`);
-- CI (`make ci`) from a clean clone with an empty HOME.
+- CI (`make ci`) from a clean clone with an empty HOME in 19 minutes (commit bfb84df).
 
 Open:
 - run signoff-1 ended in SIGNOFF FAIL: setup at SS (-146 ps into the bank macros' write data), hold on 2 (func) and 12 (shift) port endpoints by up to 23 ps, clock-pin slew at TT (184 ps), slew on the loads of high-fanout repair buffers (161 pins at SS), random seed 1 at gate level (a bench fault), and the event-rate goal; it also failed the structure and capacitance checks only because their pending rows from route-2 had nothing left under them, and those rows are removed;
@@ -83,7 +83,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 18 minutes from a clean clone with an empty HOME (commit 734e3c1).
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 19 minutes from a clean clone with an empty HOME (commit bfb84df).
 
 | target | what it builds |
 |---|---|
