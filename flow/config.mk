@@ -71,7 +71,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder's dummy loads are inverters of any flavour, and SLVT ones broke the rule of LVT and RVT
 # clock cells in route-2, so none are used.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -dont_use_dummy_load -buf_list {$(CTS_BUF_LIST)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -buf_list {$(CTS_BUF_LIST)}
 export CLOCK_GATE_MAX_SINKS = 100
 export CTS_SETUP_MARGIN = 70
 export MACRO_CLOCK_TOLERANCE = 20

@@ -53,3 +53,41 @@ the context loop. The three placements of this record lie 116.3, 87.2 and
 67.2 ps above zero by the hook's figure, so the placement margin of 120 ps
 is missed by more with each change; whether the DR-17 term or the spread
 between placements causes the last step has not been found.
+
+The same database of 2c393ae then went through the clock tree and global
+routing with the flow of 2f11f66 (before the slew margin of 7b36e74), on 4
+threads beside other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-1 (1127211)
+     - this trial (2c393ae)
+   * - SLVT clock cells swapped for LVT
+     - none (no swap yet)
+     - 4
+   * - mean register clock
+     - 452.0 ps
+     - 480.0 ps
+   * - setup before the tree's repair
+     - +10.7 ps
+     - -118.2 ps
+   * - setup after repair (70 ps margin)
+     - -1.2 ps
+     - +5.5 ps
+   * - hold after repair (20 ps margin)
+     - +9.8 ps, 4,070 hold buffers
+     - -14.5 ps (``u_ring_reset_sync.stage2`` scan data), 209 hold buffers,
+       area +2.4%
+   * - clock-tree stage time
+     - 15.4 minutes on 8 threads
+     - 73.2 minutes on 4 threads
+   * - global route
+     - no overflow, 1,098,465 um
+     - no overflow, 1,294,522 um
+
+The later mean clock follows from the LVT swap of the root net's buffers and
+a different tree. The worse setup before repair, the hold miss left by the
+repair and the 18% longer global route have not been diagnosed; this trial
+was not routed in detail.
