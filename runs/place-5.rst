@@ -87,6 +87,14 @@ threads beside other jobs:
      - no overflow, 1,098,465 um
      - no overflow, 1,294,522 um
 
+On the database before the repair, ``scripts/worst_paths.tcl`` (placement
+parasitics, propagated clocks) puts the worst path at -67.8 ps, the
+clock-gating check from the input port ``ack_valid`` to the enable of a clone
+of the ACK port's clock gate, and the next at -11.9 ps in the context loop
+(``u_pipe.c_state[351]`` to ``u_pipe.x_cpl_data[24]``, 37 levels); the
+hook's own figure of -118.2 ps was not traced to a path. After the repair the
+worst path is +5.5 ps into the intake's continuation queue.
+
 The later mean clock follows from the LVT swap of the root net's buffers and
 a different tree. The worse setup before repair, the hold miss left by the
 repair and the 18% longer global route have not been diagnosed; this trial
