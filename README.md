@@ -8,7 +8,7 @@ The specification is in doc/spec.rst, the ports and registers in doc/interface.r
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 23269bc; the later RTL changes, each with its reason, are listed in the specification's RTL freeze section. The latest complete run is signoff-1: `make signoff` from a clean checkout of commit 1127211 (RTL of 23269bc), built to GDS and judged by the sign-off command in both modes at every corner. It ended in SIGNOFF FAIL; with the pending list written from it, the same databases give SIGNOFF OPEN (24 passed), so every miss is listed in signoff/pending with its figure, the project's own checks under keys without a colon. The figures below come from that run unless the row names another. Commits after 1127211 change the bench, the RTL (three changes after the freeze) and the flow; none of them has been through a run past placement.
+The design is not signed off. RTL freeze is declared at commit 23269bc; the later RTL changes, each with its reason, are listed in the specification's RTL freeze section. The latest complete run is signoff-1: `make signoff` from a clean checkout of commit 1127211 (RTL of 23269bc), built to GDS (detailed routing was restarted once by the same make after an out-of-memory kill) and judged by the sign-off command in both modes at every corner. It ended in SIGNOFF FAIL; with the pending list written from it, the same databases give SIGNOFF OPEN (24 passed), so every miss is listed in signoff/pending with its figure, the project's own checks under keys without a colon. The figures below come from that run unless the row names another. Commits after 1127211 change the bench, the RTL (three changes after the freeze) and the flow; none of them has been routed in detail or signed off, and the RTL of 2c393ae has been taken through global routing only (runs/place-5.rst).
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -63,7 +63,7 @@ Closed:
 
 Open:
 - run signoff-1 ended in SIGNOFF FAIL: setup at SS (-146 ps into the bank macros' write data), hold on 2 (func) and 12 (shift) port endpoints by up to 23 ps, clock-pin slew at TT (184 ps), slew on the loads of high-fanout repair buffers (161 pins at SS), random seed 1 at gate level (a bench fault), and the event-rate goal; it also failed the structure and capacitance checks only because their pending rows from route-2 had nothing left under them, and those rows are removed;
-- commits 2ed2b97 (write data without the issue decision, queue spares on pointers), 2c393ae (DR-17), 1b81d34 (LVT clock cells) and 7b36e74 (slew margin in design repair) answer misses of signoff-1 and have not been through a run past placement; placement of the RTL of 2c393ae gave +67.2 ps against 120, worse than the +116.3 ps of signoff-1, with the worst paths in the context loop, and the same database through the tree and global route left a hold miss of -14.5 ps after repair and 18% more wire; the causes have not been found (runs/place-5.rst);
+- commits 2ed2b97 (write data without the issue decision, queue spares on pointers), 2c393ae (DR-17), 1b81d34 (LVT clock cells) and 7b36e74 (slew margin in design repair) answer misses of signoff-1 and have not been routed in detail; placement of the RTL of 2c393ae gave +67.2 ps against 120, worse than the +116.3 ps of signoff-1, with the worst paths in the context loop, and the same database through the tree and global route left a hold miss of -14.5 ps after repair and 18% more wire; the causes have not been found (runs/place-5.rst);
 - stage margins: placement +116.3 ps against 120, after the tree -1.2 against 70, at global route -76.8 against 35, at sign-off -146.0 against 0;
 - the global-route estimate of the worst slack lies 88.8 ps from extraction (limit 30), and 73 endpoints meet the global-route margin but fail after extraction;
 - clock insertion (461.1 ps at SS against 350) and skew (88.4 ps at SS against 80) are missed; the latest registers wait behind the pin wire and five delay buffers of the tree builder, and the scripted trunk of the specification is not built (runs/cts-1.rst, runs/cts-2.rst);
