@@ -1,9 +1,11 @@
 # flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 8
+DESIGN_CONFIG = $(CURDIR)/design/config.mk
+export DESIGN_NAME := $(shell sed -n 's/^export DESIGN_NAME = //p' design/config.mk)
 FLOW_WORK = $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/telde_rtx/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/telde_rtx/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/base
 PLATFORM_COPY = build/platform/asap7
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -13,7 +15,7 @@ include make/depth64.mk
 include make/mutants.mk
 
 # The platform's config.mk assigns DONT_USE_CELLS, so the list has to come from the command line.
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT)
 
 PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
@@ -33,8 +35,8 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 check-floorplan:
-	ODB=$(PLACED_ODB) FLOORPLAN_REPORT=$(FLOW_REPORTS)/floorplan_area.txt CONFIG=flow/config.mk \
-		SETTINGS=platform/settings.mk $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(PLACED_ODB) FLOORPLAN_REPORT=$(FLOW_REPORTS)/floorplan_area.txt CONFIG=design/config.mk \
+		SETTINGS=platform/settings.mk $(OPENROAD) design/check_floorplan.tcl
 
 vt-share:
 	ODB=$(PLACED_ODB) SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) $(OPENROAD) platform/vt_share.tcl

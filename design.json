@@ -91,7 +91,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "design/config.mk",
     "sdc": [
       "constraints/telde_rtx_func.sdc"
     ]

@@ -86,21 +86,30 @@ proc trunk_buffer {block master name input_net x y} {
 }
 
 # the clock port and the sinks the tree builder would see on its net
-set port [$block findBTerm clk]
+set port [$block findBTerm $::env(CLOCK_PORT)]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    utl::error FLW 781 "no clk port net"
+    utl::error FLW 781 "no net on the clock port $::env(CLOCK_PORT)"
 }
 set clk_net [$port getNet]
 set pin_x [[$port getBBox] xMin]
 
-# The west region ends at the bank macros' west edge; the band lies between the two macro rows.
+# The west region ends at the west edge of the macros of CLOCK_BAND_MACROS, and the band lies between their two rows.
 set bank_west ""
 set band_bottom ""
 set band_top ""
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match u_pipe.* [$inst getName]]} {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set banded 0
+    foreach pattern $::env(CLOCK_BAND_MACROS) {
+        if {[string match $pattern [$inst getName]]} {
+            set banded 1
+        }
+    }
+    if {!$banded} {
         continue
     }
     set box [$inst getBBox]
@@ -115,7 +124,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$bank_west eq "" || $band_bottom eq "" || $band_top eq ""} {
-    utl::error FLW 782 "bank macros not found: no band for the clock trunk"
+    utl::error FLW 782 "no two rows of macros match CLOCK_BAND_MACROS: no band for the clock trunk"
 }
 
 # Each sink is weighted by the registers it clocks, so that a tap sits at the centroid of registers.
@@ -236,7 +245,7 @@ foreach branch [split_by_location $tap_inputs $::env(CLOCK_BRANCH_TAPS)] {
     incr index
 }
 if {[llength [sinks_of $clk_net]] != 1} {
-    utl::error FLW 783 "the clk port net keeps [llength [sinks_of $clk_net]] sinks after the trunk"
+    utl::error FLW 783 "the clock port net keeps [llength [sinks_of $clk_net]] sinks after the trunk"
 }
 # The nets above the taps take double spacing on M6 and M7 at the minimum width; the global router keeps every
 # clock net above the leaves on MIN_CLK_ROUTING_LAYER and up. Double width is not drawable here: the kit's width

@@ -95,7 +95,7 @@ proc clock_network_cells {net cells} {
     return $cells
 }
 set swapped 0
-foreach port {clk ring_clk} {
+foreach port $::env(CLOCK_PORTS) {
     set net [[$block findBTerm $port] getNet]
     foreach inst [clock_network_cells $net {}] {
         set name [[$inst getMaster] getName]
@@ -252,12 +252,17 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(T
 set held_inputs {}
 foreach port [all_inputs] {
     set name [get_name $port]
-    if {$name in {clk ring_clk rst_n ring_rst_n ring_in_valid} || [string match ring_in_data* $name]} {
-        continue
+    set excluded 0
+    foreach pattern $::env(PORT_HOLD_EXCLUDE) {
+        if {[string match $pattern $name]} {
+            set excluded 1
+        }
     }
-    lappend held_inputs $port
+    if {!$excluded} {
+        lappend held_inputs $port
+    }
 }
-set_input_delay {*}[at_mean_arrival clk] -min -$::env(PORT_HOLD_MARGIN) $held_inputs
+set_input_delay {*}[at_mean_arrival $::env(CLOCK_PORT)] -min -$::env(PORT_HOLD_MARGIN) $held_inputs
 
 # hold, with the delay cells freed for this repair only
 unset_dont_use $::env(HOLD_FIX_CELLS)

@@ -42,13 +42,6 @@ set margin_x [expr {ceil($::env(FLOORPLAN_MARGIN_X_MIN) / $site_width - 1e-9) * 
 set core_width [expr {floor(($die_width - $margin_x - $::env(FLOORPLAN_MARGIN_X_MIN)) / $site_width + 1e-9) * $site_width}]
 set core_area [expr {$core_width * $core_height}]
 
-# the two bank rows and the band between them set the least height
-set bank_height 84.0
-set least_height [expr {2 * $bank_height + $::env(MACRO_CHANNEL) + 2 * $::env(MACRO_ROWS_HALO_Y)}]
-if {$core_height < $least_height} {
-    error "core height $core_height um is below the $least_height um of the bank rows and band"
-}
-
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: handoff/bad_input.sh OUT_DIR [THREADS]
 set -u
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 here=$(cd "$(dirname "$0")" && pwd)
 out=$(realpath -m "$1")
 threads=${2:-4}
@@ -11,15 +12,15 @@ fail() {
     exit 1
 }
 
-[ -s "$out/telde_rtx.spef" ] && [ -s "$out/logs/libraries_SS.txt" ] || fail "no finished hand-off views in $out"
+[ -s "$out/${design}.spef" ] && [ -s "$out/logs/libraries_SS.txt" ] || fail "no finished hand-off views in $out"
 rm -rf "$work"
 mkdir -p "$work"
 # A SPEF cut off after the net that ends past its middle line still parses, but leaves half of the nets without
 # parasitics, which the read-back must refuse.
-lines=$(wc -l < "$out/telde_rtx.spef")
-awk -v middle=$((lines / 2)) '{ print } NR > middle && $1 == "*END" { exit }' "$out/telde_rtx.spef" > "$work/truncated.spef"
+lines=$(wc -l < "$out/${design}.spef")
+awk -v middle=$((lines / 2)) '{ print } NR > middle && $1 == "*END" { exit }' "$out/${design}.spef" > "$work/truncated.spef"
 nets=$(grep -c '^\*D_NET' "$work/truncated.spef")
-total=$(grep -c '^\*D_NET' "$out/telde_rtx.spef")
+total=$(grep -c '^\*D_NET' "$out/${design}.spef")
 
 HANDOFF_DIR=$out WORK=$work SPEF=$work/truncated.spef MODE=func \
     timeout 1800 sta -no_init -no_splash -threads "$threads" -exit "$here/read_timing.tcl" > "$work/read_timing.log" 2>&1

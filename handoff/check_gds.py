@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -9,20 +10,21 @@ def fail(message):
 
 
 path, width, height, macro_list, physical = sys.argv[1:6]
+design = os.environ["DESIGN_NAME"]
 with open(macro_list) as handle:
     macros = set(handle.read().split())
 
 layout = db.Layout()
 layout.read(path)
 tops = [cell.name for cell in layout.top_cells()]
-if tops != ["telde_rtx"]:
-    fail(f"top cells {tops}, expected telde_rtx alone")
+if tops != [design]:
+    fail(f"top cells {tops}, expected {design} alone")
 top = layout.top_cell()
 box = top.dbbox()
 if abs(box.left) > 1e-3 or abs(box.bottom) > 1e-3 or abs(box.width() - float(width)) > 1e-3 \
         or abs(box.height() - float(height)) > 1e-3:
     fail(f"extent {box}, outline 0 0 {width} {height}")
-print(f"check_gds: telde_rtx extent {box.width():.3f} x {box.height():.3f} um, as the outline")
+print(f"check_gds: {design} extent {box.width():.3f} x {box.height():.3f} um, as the outline")
 
 # cells without any shape
 empty = set()

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: handoff/notes.sh OUT_DIR FLOW_RESULTS SECONDS
 set -eu
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 out=$1
 results=$2
 seconds=$3
@@ -24,7 +25,7 @@ results_of() {
 }
 
 corner() {
-    local model=$out/telde_rtx_$1.lib
+    local model=$out/${design}_$1.lib
     printf '%s V, %s C' "$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\);/\1/p' "$model")" \
         "$(sed -n 's/^ *nom_temperature *: *\([0-9.]*\);/\1/p' "$model" | sed 's/\.0$//')"
 }
@@ -53,7 +54,7 @@ macro_corner="$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\);/\1/p' "$macro_library"
 stripes=$(sed -n 's/^write_views: the M9 mesh is \([0-9]*\) shapes.*/\1/p' "$logs/write_views.log")
 
 cat << EOF
-Hand-off views of telde_rtx
+Hand-off views of ${design}
 
 These views were written by make handoff (handoff/views.sh) in $seconds s from
 $results/6_final.odb
@@ -62,16 +63,16 @@ with checkout $commit ($modified files modified or untracked). Times are in ps a
 capacitances in fF, as in the kit's Liberty.
 
 file                     size    contents
-telde_rtx.gds            $(printf '%-7s' "$(size telde_rtx.gds)") the flow's merged layout, fill, decap and tap cells included
-telde_rtx.lef            $(printf '%-7s' "$(size telde_rtx.lef)") abstract: outline, pins, obstructions, VDD and VSS on M9
-telde_rtx.v              $(printf '%-7s' "$(size telde_rtx.v)") netlist without supplies and physical-only cells
-telde_rtx_pg.v           $(printf '%-7s' "$(size telde_rtx_pg.v)") netlist with every cell and the VDD and VSS connections
-telde_rtx_SS.lib         $(printf '%-7s' "$(size telde_rtx_SS.lib)") timing model, func mode, SS $(corner SS)
-telde_rtx_TT.lib         $(printf '%-7s' "$(size telde_rtx_TT.lib)") timing model, func mode, TT $(corner TT)
-telde_rtx_FF.lib         $(printf '%-7s' "$(size telde_rtx_FF.lib)") timing model, func mode, FF $(corner FF)
-telde_rtx.spef           $(printf '%-7s' "$(size telde_rtx.spef)") OpenRCX parasitics with the kit's rules, one RC corner
-telde_rtx_func.sdc       $(printf '%-7s' "$(size telde_rtx_func.sdc)") constraints of the functional mode
-telde_rtx_shift.sdc      $(printf '%-7s' "$(size telde_rtx_shift.sdc)") constraints of scan shift and capture
+${design}.gds            $(printf '%-7s' "$(size ${design}.gds)") the flow's merged layout, fill, decap and tap cells included
+${design}.lef            $(printf '%-7s' "$(size ${design}.lef)") abstract: outline, pins, obstructions, VDD and VSS on M9
+${design}.v              $(printf '%-7s' "$(size ${design}.v)") netlist without supplies and physical-only cells
+${design}_pg.v           $(printf '%-7s' "$(size ${design}_pg.v)") netlist with every cell and the VDD and VSS connections
+${design}_SS.lib         $(printf '%-7s' "$(size ${design}_SS.lib)") timing model, func mode, SS $(corner SS)
+${design}_TT.lib         $(printf '%-7s' "$(size ${design}_TT.lib)") timing model, func mode, TT $(corner TT)
+${design}_FF.lib         $(printf '%-7s' "$(size ${design}_FF.lib)") timing model, func mode, FF $(corner FF)
+${design}.spef           $(printf '%-7s' "$(size ${design}.spef)") OpenRCX parasitics with the kit's rules, one RC corner
+${design}_func.sdc       $(printf '%-7s' "$(size ${design}_func.sdc)") constraints of the functional mode
+${design}_shift.sdc      $(printf '%-7s' "$(size ${design}_shift.sdc)") constraints of scan shift and capture
 
 Read back
 $(results_of KLayout check_gds)

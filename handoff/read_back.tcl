@@ -3,6 +3,8 @@ proc fail {message} {
     exit 1
 }
 
+set design $::env(DESIGN_NAME)
+
 set out $::env(HANDOFF_DIR)
 set netlist $::env(NETLIST)
 lassign $::env(OUTLINE) width height
@@ -21,18 +23,18 @@ foreach lef $lefs {
         read_lef -library $lef
     }
 }
-read_lef -library $out/telde_rtx.lef
+read_lef -library $out/${design}.lef
 
-set master [[ord::get_db] findMaster telde_rtx]
+set master [[ord::get_db] findMaster ${design}]
 if {$master eq "NULL"} {
-    fail "the abstract defines no telde_rtx"
+    fail "the abstract defines no ${design}"
 }
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} {
     return [expr {$value / double($::microns)}]
 }
 if {[$master getType] ne "BLOCK"} {
-    fail "telde_rtx is of class [$master getType], not BLOCK"
+    fail "${design} is of class [$master getType], not BLOCK"
 }
 if {abs([um [$master getWidth]] - $width) > 0.001 || abs([um [$master getHeight]] - $height) > 0.001} {
     fail [format "abstract %.3f x %.3f um, layout %.3f x %.3f um" [um [$master getWidth]] [um [$master getHeight]] $width $height]
@@ -124,7 +126,7 @@ puts "read_back: obstructions cover the outline on [join [lsort -unique $covered
 
 # netlist
 read_verilog $netlist
-link_design telde_rtx
+link_design ${design}
 set block [ord::get_db_block]
 set ports 0
 set supply_ports {}

@@ -3,6 +3,8 @@ proc fail {message} {
     exit 1
 }
 
+set design $::env(DESIGN_NAME)
+
 proc read_text {path} {
     set handle [open $path]
     set text [read $handle]
@@ -12,22 +14,22 @@ proc read_text {path} {
 
 set out $::env(HANDOFF_DIR)
 set mode $::env(MODE)
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out/telde_rtx.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$out/${design}.spef"}]
 set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$out/logs"}]
 
 foreach library [split [string trim [read_text $out/logs/libraries_SS.txt]] \n] {
     read_liberty $library
 }
-read_verilog $out/telde_rtx.v
-link_design telde_rtx
+read_verilog $out/${design}.v
+link_design ${design}
 
 # constraints: the hand-off copy must mean what the sign-off constraints meant
-read_sdc $out/telde_rtx_$mode.sdc
+read_sdc $out/${design}_$mode.sdc
 write_sdc -no_timestamp $work/read_back_$mode.sdc
 if {[read_text $work/read_back_$mode.sdc] ne [read_text $out/logs/flat_$mode.sdc]} {
-    fail "telde_rtx_$mode.sdc reads back differently from constraints/telde_rtx_$mode.sdc ($out/logs/flat_$mode.sdc, $work/read_back_$mode.sdc)"
+    fail "${design}_$mode.sdc reads back differently from constraints/${design}_$mode.sdc ($out/logs/flat_$mode.sdc, $work/read_back_$mode.sdc)"
 }
-puts "read_timing: telde_rtx_$mode.sdc reads back as the sign-off constraints"
+puts "read_timing: ${design}_$mode.sdc reads back as the sign-off constraints"
 if {$mode ne "func"} {
     puts "read_timing: PASS"
     exit 0
@@ -102,33 +104,33 @@ foreach port [get_ports *] {
     dict set ports [get_full_name $port] [get_property $port direction]
 }
 foreach corner {SS TT FF} {
-    read_liberty $out/telde_rtx_$corner.lib
-    set cell [get_lib_cells -quiet telde_rtx_$corner/telde_rtx]
+    read_liberty $out/${design}_$corner.lib
+    set cell [get_lib_cells -quiet ${design}_$corner/${design}]
     if {$cell eq ""} {
-        fail "telde_rtx_$corner.lib has no cell telde_rtx"
+        fail "${design}_$corner.lib has no cell ${design}"
     }
     set model_ports [dict create]
     foreach pin [get_lib_pins -of_objects $cell] {
         if {[$pin is_bus]} continue
         set name [get_name $pin]
         if {![dict exists $ports $name]} {
-            fail "telde_rtx_$corner.lib has a pin $name that the netlist lacks"
+            fail "${design}_$corner.lib has a pin $name that the netlist lacks"
         }
         if {[get_property $pin direction] ne [dict get $ports $name]} {
-            fail "$name is [get_property $pin direction] in telde_rtx_$corner.lib and [dict get $ports $name] in the netlist"
+            fail "$name is [get_property $pin direction] in ${design}_$corner.lib and [dict get $ports $name] in the netlist"
         }
         dict set model_ports $name 1
     }
     if {[dict size $model_ports] != [dict size $ports]} {
-        fail "telde_rtx_$corner.lib has [dict size $model_ports] pins, the netlist [dict size $ports] ports"
+        fail "${design}_$corner.lib has [dict size $model_ports] pins, the netlist [dict size $ports] ports"
     }
-    set text [read_text $out/telde_rtx_$corner.lib]
+    set text [read_text $out/${design}_$corner.lib]
     foreach kind {setup_rising hold_rising rising_edge} {
         if {[regexp -all "timing_type : $kind;" $text] == 0} {
-            fail "telde_rtx_$corner.lib has no $kind arc"
+            fail "${design}_$corner.lib has no $kind arc"
         }
     }
-    puts "read_timing: telde_rtx_$corner.lib matches the netlist's [dict size $ports] ports"
+    puts "read_timing: ${design}_$corner.lib matches the netlist's [dict size $ports] ports"
 }
 
 puts "read_timing: PASS"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: handoff/views.sh OUT_DIR FLOW_RESULTS PLATFORM_DIR [THREADS]
 set -u
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 out=$(realpath -m "$1")
@@ -48,10 +49,10 @@ rc_corners=$(awk '$1 == "DensityRate" { print $2 }' "$rules")
 [ "$rc_corners" = 1 ] || fail "the rules $rules hold '$rc_corners' corners, and the hand-off writes one SPEF"
 
 mkdir -p "$out"
-rm -rf "$out/logs" "$out/bad_input" "$out"/telde_rtx* "$out/notes.txt"
+rm -rf "$out/logs" "$out/bad_input" "$out"/${design}* "$out/notes.txt"
 mkdir -p "$out/logs"
-cp "$results/6_final.gds" "$out/telde_rtx.gds" || fail "could not copy the GDS"
-cp "$results/6_final.spef" "$out/telde_rtx.spef" || fail "could not copy the SPEF"
+cp "$results/6_final.gds" "$out/${design}.gds" || fail "could not copy the GDS"
+cp "$results/6_final.spef" "$out/${design}.spef" || fail "could not copy the SPEF"
 
 export FLOW_RESULTS=$results PLATFORM_DIR=$platform HANDOFF_DIR=$out PROJECT_ROOT=$root
 openroad="timeout 1800 openroad -no_init -no_splash -threads $threads -exit"
@@ -69,10 +70,10 @@ for corner in SS TT FF; do
 done
 
 # read-back, each view by the tool that uses it
-step check_gds $python "$here/check_gds.py" "$out/telde_rtx.gds" "$width" "$height" "$out/logs/macros.txt" "$physical"
-OUTLINE="$width $height" NETLIST=$out/telde_rtx.v INSTANCES=$logical SUPPLIES=0 \
+step check_gds $python "$here/check_gds.py" "$out/${design}.gds" "$width" "$height" "$out/logs/macros.txt" "$physical"
+OUTLINE="$width $height" NETLIST=$out/${design}.v INSTANCES=$logical SUPPLIES=0 \
     step read_back $openroad "$here/read_back.tcl"
-OUTLINE="$width $height" NETLIST=$out/telde_rtx_pg.v INSTANCES=$instances SUPPLIES=1 \
+OUTLINE="$width $height" NETLIST=$out/${design}_pg.v INSTANCES=$instances SUPPLIES=1 \
     step read_back_pg $openroad "$here/read_back.tcl"
 MODE=func step read_timing_func $sta "$here/read_timing.tcl"
 MODE=shift step read_timing_shift $sta "$here/read_timing.tcl"

@@ -3,6 +3,8 @@ proc fail {message} {
     exit 1
 }
 
+set design $::env(DESIGN_NAME)
+
 set results $::env(FLOW_RESULTS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HANDOFF_DIR)
@@ -63,13 +65,27 @@ set handle [open $out/logs/libraries_$corner.txt w]
 puts $handle [join $libraries \n]
 close $handle
 
-read_spef $out/telde_rtx.spef
-read_sdc $out/telde_rtx_func.sdc
+# The model writer counts the input ports' driving cell into every arc, about 25 ps that the chip's own
+# drivers then count again, so the constraints are read without set_driving_cell.
+set handle [open $out/${design}_func.sdc]
+set lines [split [read $handle] \n]
+close $handle
+set undriven $out/logs/model_func_$corner.sdc
+set handle [open $undriven w]
+foreach line $lines {
+    if {![string match set_driving_cell* [string trimleft $line]]} {
+        puts $handle $line
+    }
+}
+close $handle
+
+read_spef $out/${design}.spef
+read_sdc $undriven
 
 # The model takes the clock insertion from the propagated tree and leaves out the port delays, the port loads and
 # the derates of the constraints, which the chip's own constraints supply.
-set model $out/telde_rtx_$corner.lib
-write_timing_model -library_name telde_rtx_$corner -cell_name telde_rtx $model
+set model $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name ${design} $model
 
 # The writer gives the supply pins as signal inputs, so they are rewritten as pg_pins on the corner's voltage.
 set handle [open $model]

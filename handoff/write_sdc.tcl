@@ -3,11 +3,13 @@ proc fail {message} {
     exit 1
 }
 
+set design $::env(DESIGN_NAME)
+
 set results $::env(FLOW_RESULTS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HANDOFF_DIR)
 set mode $::env(MODE)
-set source_sdc [file join $::env(PROJECT_ROOT) constraints telde_rtx_$mode.sdc]
+set source_sdc [file join $::env(PROJECT_ROOT) constraints ${design}_$mode.sdc]
 if {![file exists $source_sdc]} {
     fail "no constraints $source_sdc"
 }
@@ -20,7 +22,7 @@ if {[catch {read_corner_libraries $platform WC} message]} {
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC looks up as it is read, so
 # the parasitics come first, as in sign-off.
-read_spef $out/telde_rtx.spef
+read_spef $out/${design}.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
 write_sdc -no_timestamp $out/logs/flat_$mode.sdc
@@ -79,8 +81,8 @@ foreach construct {{{*}} at_mean_arrival clock_tree_built sdc.tcl} {
         fail "$construct is left in the hand-off constraints"
     }
 }
-set handle [open $out/telde_rtx_$mode.sdc w]
-puts $handle "# written by handoff/write_sdc.tcl from constraints/telde_rtx_$mode.sdc and the final layout"
+set handle [open $out/${design}_$mode.sdc w]
+puts $handle "# written by handoff/write_sdc.tcl from constraints/${design}_$mode.sdc and the final layout"
 puts $handle $text
 close $handle
 dict for {clock pin} $reference {

@@ -3,6 +3,8 @@ proc fail {message} {
     exit 1
 }
 
+set design $::env(DESIGN_NAME)
+
 set results $::env(FLOW_RESULTS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HANDOFF_DIR)
@@ -60,8 +62,8 @@ set total [llength [$block getInsts]]
 puts "write_views: instances $total physical $physical_count logical [expr {$total - $physical_count}]"
 
 # netlists
-write_verilog -remove_cells $physical $out/telde_rtx.v
-write_verilog -include_pwr_gnd $out/telde_rtx_pg.v
+write_verilog -remove_cells $physical $out/${design}.v
+write_verilog -include_pwr_gnd $out/${design}_pg.v
 
 # M9 holds the supply pins only
 set pins {}
@@ -91,13 +93,13 @@ if {![llength $pins] || [lsort $pins] ne [lsort $wires]} {
 puts "write_views: the M9 mesh is [llength $pins] shapes, every one a VDD or VSS pin"
 
 # abstract
-set raw $out/logs/telde_rtx_raw.lef
+set raw $out/logs/${design}_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw
 set handle [open $raw]
 set text [read $handle]
 close $handle
 set start [string first "\n  OBS\n" $text]
-set end [string first "\n  END\nEND telde_rtx" $text]
+set end [string first "\n  END\nEND ${design}" $text]
 if {$start < 0 || $end < $start} {
     fail "no obstruction section in $raw"
 }
@@ -118,7 +120,7 @@ foreach layer $layers {
     append obstruction [format "\n    LAYER %s ;\n     RECT  0 0 %.3f %.3f ;" $layer $width $height]
 }
 set text [string replace $text $start $end "$obstruction\n"]
-set handle [open $out/telde_rtx.lef w]
+set handle [open $out/${design}.lef w]
 puts -nonewline $handle $text
 close $handle
 

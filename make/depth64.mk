@@ -10,6 +10,6 @@ bench-depth64:
 
 # the flow's own synthesis with the top parameter set, in a work folder of its own
 synth-depth64: platform
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(DEPTH64_SYNTH_DIR) \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(DEPTH64_SYNTH_DIR) \
 		NUM_CORES=$(DEPTH64_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_TOP_PARAMS='WINDOW_DEPTH 64' synth
-	grep -m 1 ' cells$$' $(DEPTH64_SYNTH_DIR)/reports/asap7/telde_rtx/base/synth_stat.txt
+	grep -m 1 ' cells$$' $(DEPTH64_SYNTH_DIR)/reports/asap7/$(DESIGN_NAME)/base/synth_stat.txt

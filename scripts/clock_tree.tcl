@@ -1,5 +1,6 @@
-# usage: ODB=4_cts.odb CORNER=WC|BC [SDC=constraints/telde_rtx_func.sdc] [SPEF=6_final.spef] [RC_TCL="files"]
+# usage: DESIGN_NAME=name ODB=4_cts.odb CORNER=WC|BC [SDC=constraints/NAME_func.sdc] [SPEF=6_final.spef] [RC_TCL="files"]
 #        [CLOCK=clk] [INSERTION_LIMIT_PS=350] [SKEW_LIMIT_PS=80] openroad -no_init -exit scripts/clock_tree.tcl
+set design $::env(DESIGN_NAME)
 
 proc fail {message} {
     puts "clock_tree: FAIL $message"
@@ -15,7 +16,7 @@ proc setting {name default} {
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set odb [setting ODB ""]
-set sdc [setting SDC $root/constraints/telde_rtx_func.sdc]
+set sdc [setting SDC $root/constraints/${design}_func.sdc]
 set spef [setting SPEF ""]
 set clock_name [setting CLOCK clk]
 set insertion_limit [setting INSERTION_LIMIT_PS 350]

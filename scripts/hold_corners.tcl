@@ -2,6 +2,7 @@
 #        openroad -no_init -threads 1 -exit scripts/hold_corners.tcl
 # Slack of one mode at one corner on placement parasitics, with the signoff's analysis settings. The endpoints
 # reached from the scan_in ports, and the pins in PINS, are listed one by one.
+set design $::env(DESIGN_NAME)
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(PLATFORM_DIR)
@@ -48,7 +49,7 @@ estimate_parasitics -placement
 
 # constraints
 set ::clock_tree_built 1
-source $root/constraints/telde_rtx_$mode.sdc
+source $root/constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -177,14 +177,14 @@ def read_summary(path):
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    results = os.path.join(root, "build/flow/results/asap7/telde_rtx/base")
+    results = os.path.join(root, "build/flow/results/asap7", os.environ["DESIGN_NAME"], "base")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", default=os.path.join(results, "6_final.odb"))
     parser.add_argument("--global-route", default=os.path.join(results, "5_1_grt.odb"))
     parser.add_argument("--out", default=os.path.join(root, "flow/layer_rc.tcl"))
     parser.add_argument("--work", default=os.path.join(root, "build/rc_table"))
-    parser.add_argument("--sdc", default=os.path.join(root, "constraints/telde_rtx_func.sdc"))
+    parser.add_argument("--sdc", default=os.path.join(root, "constraints", os.environ["DESIGN_NAME"] + "_func.sdc"))
     parser.add_argument("--corner", default="WC")
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms/asap7"))
     parser.add_argument("--run", default="", help="the run that the databases come from, for the header")

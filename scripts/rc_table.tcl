@@ -1,6 +1,7 @@
 # usage: MODE=extract ODB=6_final.odb WORK=dir [RCX_RULES=rules] [SDC=file] openroad -no_init -exit scripts/rc_table.tcl
 #        MODE=lengths|estimate ODB=5_1_grt.odb RC_TCL=table WORK=dir [SDC=file] openroad -no_init -exit scripts/rc_table.tcl
 # scripts/rc_table.py runs all three and fits the table after the first two.
+set design $::env(DESIGN_NAME)
 
 proc fail {message} {
     puts "rc_table: FAIL $message"
@@ -18,7 +19,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set mode [setting MODE ""]
 set odb [setting ODB ""]
 set work [setting WORK ""]
-set sdc [setting SDC $root/constraints/telde_rtx_func.sdc]
+set sdc [setting SDC $root/constraints/${design}_func.sdc]
 set corner [setting CORNER WC]
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set rules [setting RCX_RULES $platform/rcx_patterns.rules]

@@ -1,9 +1,10 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh [ODB] [WORK_DIR]
 set -u
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
-odb=${1:-$root/build/flow/results/asap7/telde_rtx/base/6_final.odb}
+odb=${1:-$root/build/flow/results/asap7/${design}/base/6_final.odb}
 work=${2:-$root/build/scan_shift}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 libraries=$flow_home/platforms/asap7/lib/NLDM

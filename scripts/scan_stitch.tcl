@@ -28,11 +28,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend order [lmap entry [concat $going $coming] {lindex $entry 0}]
 }
 
-# Every chain ends on a core register outside the synchronizers. A ring-domain or synchronizer
-# register on scan_out would put a clock crossing, or a metastable value, on a clk-timed port.
-proc ring_registers {} {
+# Every chain ends on a core register outside the synchronizers. A register of another clock domain
+# (SCAN_INNER_CLOCK_PORTS) or a synchronizer register on scan_out would put a clock crossing, or a
+# metastable value, on a port timed by the main clock.
+proc inner_registers {} {
     set found [dict create]
-    set pending [list [[[ord::get_db_block] findBTerm ring_clk] getNet]]
+    set pending {}
+    foreach port $::env(SCAN_INNER_CLOCK_PORTS) {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            utl::error FLW 733 "clock port $port of SCAN_INNER_CLOCK_PORTS has no net"
+        }
+        lappend pending [$bterm getNet]
+    }
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -52,23 +60,23 @@ proc ring_registers {} {
     return $found
 }
 # ORFS sources this file inside a procedure, so the set is kept in the global namespace.
-set ::scan_ring_registers [ring_registers]
+set ::scan_inner_registers [inner_registers]
 proc may_end {inst} {
     foreach pattern $::env(SCAN_SYNC_STAGES) {
         if {[string match $pattern [$inst getName]]} {
             return 0
         }
     }
-    return [expr {![dict exists $::scan_ring_registers [$inst getName]]}]
+    return [expr {![dict exists $::scan_inner_registers [$inst getName]]}]
 }
 
-# A chain also starts on a core register. Behind scan_in, the scan data of a ring-domain register is bound in
-# the functional mode by the ring crossing's 1,200 ps, which counts the port's budget and the clock arrival,
-# and needs hold delay in shift mode; in run signoff-2 no delay fitted both. The nearest later register
-# outside the ring domain is swapped to the start.
+# A chain also starts on a register of the main clock. Behind scan_in, the scan data of a register of another
+# domain is bound in the functional mode by its crossing's bound, which counts the port's budget and the clock
+# arrival, and needs hold delay in shift mode; in run signoff-2 no delay fitted both for the ring domain. The
+# nearest later register of the main clock is swapped to the start.
 set order [lmap chain $order {
     set first 0
-    while {$first < [llength $chain] - 1 && [dict exists $::scan_ring_registers [[lindex $chain $first] getName]]} {
+    while {$first < [llength $chain] - 1 && [dict exists $::scan_inner_registers [[lindex $chain $first] getName]]} {
         incr first
     }
     if {$first != 0} {

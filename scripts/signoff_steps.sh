@@ -2,12 +2,13 @@
 # The sign-off command on the final database, with the project's own checks beside it. A check that fails is
 # open when signoff/pending lists its key, and failed otherwise.
 set -u
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 mkdir -p build/own
 open=0
 failed=0
 passed=0
 
-signoff run signoff/telde_rtx.toml -j "$SIGNOFF_JOBS" ${SIGNOFF_ARGS:-} --out build/signoff/telde_rtx > build/signoff_full.log 2>&1 &
+signoff run signoff/${design}.toml -j "$SIGNOFF_JOBS" ${SIGNOFF_ARGS:-} --out build/signoff/${design} > build/signoff_full.log 2>&1 &
 signoff_pid=$!
 
 pending_key() {

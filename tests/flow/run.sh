@@ -12,7 +12,7 @@ failed=0
 expect_failure() {
     local name=$1 rule=$2 odb=$3 config=$4 settings=$5
     ODB=$odb FLOORPLAN_REPORT=$report CONFIG=$config SETTINGS=$settings \
-        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
+        openroad -no_init -no_splash -exit design/check_floorplan.tcl > "$work/$name.log" 2>&1
     local status=$?
     if [ $status -ne 0 ] && grep -q "check_floorplan: FAIL  $rule" "$work/$name.log" && grep -q "^check_floorplan: FAIL (" "$work/$name.log"; then
         echo "pass: $name fails on $rule"
@@ -31,10 +31,11 @@ if [ ! -f "$odb" ] || [ ! -f "$report" ]; then
 fi
 
 # settings
-sed 's/^export MACRO_CHANNEL = .*/export MACRO_CHANNEL = 10.0/' flow/config.mk > "$work/config_channel.mk"
+sed -e 's/^export MACRO_CHANNEL = .*/export MACRO_CHANNEL = 10.0/' -e "s|^include \$(PROJECT_ROOT)/|include $PWD/|" \
+    design/config.mk > "$work/config_channel.mk"
 expect_failure narrow_channel "channel setting" "$odb" "$work/config_channel.mk" platform/settings.mk
 sed 's/^MAX_ROUTING_LAYER = .*/MAX_ROUTING_LAYER = M8/' platform/settings.mk > "$work/settings_layers.mk"
-expect_failure signal_layers "routing layers" "$odb" flow/config.mk "$work/settings_layers.mk"
+expect_failure signal_layers "routing layers" "$odb" design/config.mk "$work/settings_layers.mk"
 
 # layout
 for case in "flipped_macro:u_pipe.u_ctx0.u_macro pin channel" "moved_pin:pin sides" "stray_cell:halos" "loose_supply:supply pins"; do
@@ -47,7 +48,7 @@ for case in "flipped_macro:u_pipe.u_ctx0.u_macro pin channel" "moved_pin:pin sid
         failed=$((failed + 1))
         continue
     fi
-    expect_failure "$name" "$rule" "$work/$name.odb" flow/config.mk platform/settings.mk
+    expect_failure "$name" "$rule" "$work/$name.odb" design/config.mk platform/settings.mk
 done
 
 echo "$passed passed, $failed failed"

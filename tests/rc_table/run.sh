@@ -1,11 +1,12 @@
 #!/bin/bash
 # usage: tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB [SDC]
 set -u
+design=${DESIGN_NAME:?DESIGN_NAME is not set}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 routed=${1:-}
 global_route=${2:-}
 placed=${3:-}
-sdc=${4:-$root/constraints/telde_rtx_func.sdc}
+sdc=${4:-$root/constraints/${design}_func.sdc}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

@@ -1,22 +1,10 @@
-export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Inherited flow settings for ASAP7 blocks. A block's design/config.mk sets PROJECT_ROOT, includes this file
+# and then adds its own design, floorplan, macro, scan and clock settings.
 FLOW_DIR = $(PROJECT_ROOT)/flow
 PROJECT_SCRIPTS = $(PROJECT_ROOT)/scripts
 
-export DESIGN_NAME = telde_rtx
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/platform/asap7
-
-# design
-RTL_DIR ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/telde_rtx_flow.sdc
-export FLOW_SDC_FILE = $(SDC_FILE)
-
-# macros
-MACRO_NAMES = fakeram_256x128 fakeram7_256x256 fakeram7_64x256 fakeregfile_64x64
-export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
-export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
-export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 export SYNTH_HIERARCHICAL = 0
@@ -26,31 +14,19 @@ export SYNTH_REPEATABLE_BUILD = 1
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
-# the outline of RTL freeze, 307.8 x 205.2 um (63,161 um2), 53% at the frozen netlist
-export FLOORPLAN_ROWS = 744
-export FLOORPLAN_UTILIZATION = 53
-export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_MARGIN_Y = 2.16
 export FLOORPLAN_MARGIN_X_MIN = 2.0
-export MACRO_CHANNEL = 15.12
-# Back-to-back macros stand closer than two row halos, so no row and no cell lands between them.
-export MACRO_GAP = 4.32
 export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.2
 export MACRO_ROWS_HALO_Y = 2.2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
-export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_swap.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # scan
-export SCAN_CHAINS = 24
 export SCAN_BALANCE_PERCENT = 5
-export SCAN_SYNC_STAGES = *_sync.stage*
 
 # placement
-export PLACE_DENSITY = 0.40
 # A cell that global placement leaves over a macro may lie more than the default 27 um from the nearest free row.
 # The flow erases DETAIL_PLACEMENT_ARGS after placement, so the hooks of later stages read LEGALIZE_ARGS.
 export LEGALIZE_ARGS = -max_displacement {100 100}
@@ -58,11 +34,8 @@ export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 120
-# Registers whose cones are mapped to SLVT where the placed slack is short: the context loop, G1 behind it, and
-# the intake's issue state, which came within 10 ps of the placement margin once the loop was mapped. The
-# reserve keeps SLVT share for the repairs of later stages.
-export SLVT_CONE_REGISTERS = u_pipe.x_state* u_pipe.x_base_thermometer* u_pipe.x_next_thermometer* u_pipe.x_cpl_* \
-	u_regen.g1_* u_intake.bucket_pending* u_intake.*_credits* u_intake.send_slot_data*
+# The cones of SLVT_CONE_REGISTERS are mapped to SLVT where the placed slack is short. The reserve keeps SLVT
+# share for the repairs of later stages.
 export SLVT_CONE_SLACK = 170
 export SLVT_CONE_RESERVE = 5
 # Placement's repair buffered nets of up to 95 loads to the 320 ps slew limit on estimated wires, and 161 pins
@@ -80,8 +53,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder's dummy loads are inverters of any flavour, and SLVT ones broke the rule of LVT and RVT
 # clock cells in route-2, so none are used. Its default double-spacing rule on 328 tree nets held global
-# routing for 31 extra iterations in signoff-2 and detoured the loop's long nets over the north bank row
-# (runs/grt-loss-1.rst), so the tree nets take no rule; the trunk keeps its own.
+# routing for 31 extra iterations in signoff-2 and detoured long nets over a macro row (runs/grt-loss-1.rst),
+# so the tree nets take no rule; the trunk keeps its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 # Node clusters of at most 40 registers within 60 um, taps over at most 16 nodes within 50 um, and branch
 # buffers over at most 4 taps gave the best tree of the trials (runs/cts-4.rst, trial c5).

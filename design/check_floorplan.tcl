@@ -1,5 +1,5 @@
-# usage: ODB=placed.odb FLOORPLAN_REPORT=floorplan_area.txt CONFIG=flow/config.mk SETTINGS=platform/settings.mk \
-#        openroad -no_init -exit scripts/check_floorplan.tcl
+# usage: ODB=placed.odb FLOORPLAN_REPORT=floorplan_area.txt CONFIG=design/config.mk SETTINGS=platform/settings.mk \
+#        openroad -no_init -exit design/check_floorplan.tcl
 
 # the specification's floorplan and scan targets
 set target [dict create \
@@ -25,13 +25,21 @@ foreach name {ODB FLOORPLAN_REPORT CONFIG SETTINGS} {
     }
 }
 
-# make settings, the simple assignments only
+# make settings, the simple assignments and the inherited flow's include only
 proc read_make {file} {
     set text [read [set handle [open $file]]]
     close $handle
+    set root [file dirname [file dirname [file normalize $file]]]
     set values [dict create]
     foreach line [split [regsub -all {\\\n\s*} $text " "] "\n"] {
-        if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> path]} {
+            set path [string map [list {$(PROJECT_ROOT)} $root] $path]
+            if {![file exists $path]} {
+                check "included settings $path" 0 "missing"
+                continue
+            }
+            set values [dict merge $values [read_make $path]]
+        } elseif {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
             dict set values $name [regsub -all {\s+} $value " "]
         }
     }

@@ -134,6 +134,9 @@ put $rtx_fifo [expr {$core_left + $channel}] [expr {($rtx_top + $rtx_bottom - $r
 set bank_height [lindex [size_um [macro u_pipe.u_wr0.u_macro]] 1]
 set band_bottom [expr {$core_bottom + $bank_height + 2 * $halo}]
 set band_top [expr {$core_top - $bank_height - 2 * $halo}]
+if {$band_top - $band_bottom < $channel} {
+    utl::error FLW 704 [format "the band between the bank rows is %.2f um high, below the %.2f um channel" [expr {$band_top - $band_bottom}] $channel]
+}
 set ack_pins [concat ack_valid ack_ready [bus ack_data 128]]
 set ack_pitch [expr {($band_top - $band_bottom) / ([llength $ack_pins] - 1)}]
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
