@@ -217,6 +217,7 @@ foreach pin $register_pins {
 }
 set register_mean [expr {$total / [llength $register_pins]}]
 utl::info FLW 757 [format "mean register clock arrival %.1f ps over %d registers" $register_mean [llength $register_pins]]
+set macro_trims 0
 foreach item $::macro_clock_stand_ins {
     set macro [[lindex $item 1 0] getInst]
     set pin [$macro getName]/[[[lindex $item 1 0] getMTerm] getName]
@@ -225,18 +226,54 @@ foreach item $::macro_clock_stand_ins {
         continue
     }
     set before [clock_arrival $pin]
+    set lower ""
     while {[clock_arrival $pin] > $register_mean + $::env(MACRO_CLOCK_TOLERANCE)} {
         set source [[$buffer findITerm A] getNet]
         set driver [driver_of $source]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
+        set lower [list $source [clock_arrival $pin]]
         set upper [[[$driver getInst] findITerm A] getNet]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $upper
         estimate_parasitics -placement
     }
-    utl::info FLW 758 [format "%s: clock arrival %.1f ps, %.1f before balancing" $pin [clock_arrival $pin] $before]
+
+    # A climb moves the macro a whole buffer level earlier. Where that overshoots, the level below is taken back
+    # if it lies within the tolerance, and otherwise delay buffers ahead of the macro's own buffer bring the early
+    # macro to within it.
+    if {$lower ne "" && [clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) &&
+            abs([lindex $lower 1] - $register_mean) <= $::env(MACRO_CLOCK_TOLERANCE)} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $lower 0]
+        estimate_parasitics -placement
+    }
+    set trims 0
+    while {[clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) && $trims < $::env(MACRO_CLOCK_TRIMS)} {
+        set input [$buffer findITerm A]
+        set net [$input getNet]
+        set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_buffers]
+        set delayed [odb::dbNet_create $block clock_delay_${delay_buffers}_net]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        $input disconnect
+        $input connect $delayed
+        lassign [$input getAvgXY] found x y
+        $delay setLocation [expr {int($x)}] [expr {int($y)}]
+        $delay setPlacementStatus PLACED
+        incr delay_buffers
+        incr trims
+        incr macro_trims
+        estimate_parasitics -placement
+    }
+    utl::info FLW 758 [format "%s: clock arrival %.1f ps, %.1f before balancing, %d trim buffers" $pin \
+        [clock_arrival $pin] $before $trims]
+}
+if {$macro_trims > 0} {
+    detailed_placement {*}$::env(LEGALIZE_ARGS)
+    estimate_parasitics -placement
 }
 
 report_worst_slack -max -digits 1
