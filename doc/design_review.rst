@@ -341,8 +341,10 @@ or run has not been run yet (planned).
      - choose the level nearest the mean and trim with a delay buffer
      - the macro line of the clock-tree script within 20 ps of the
        register mean at SS and FF
-     - open: trial c5 has macros 367.1 to 428.0 ps against a register mean
-       of 380.1 ps
+     - closed at the tree stage in a tree trial on grt-1's placement
+       (248723b): bank macros 385.6 to 420.0 ps against a register mean of
+       401.9 ps, nine trim buffers; extracted figures come from the next
+       full run
 
 The review also checked the following and found no fault: area and outline,
 row and channel widths, routing tracks across the channels with M6 and M7
