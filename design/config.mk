@@ -46,4 +46,7 @@ export SLVT_CONE_REGISTERS = u_pipe.x_state* u_pipe.x_base_thermometer* u_pipe.x
 export CLOCK_PORT = clk
 export CLOCK_PORTS = clk ring_clk
 export CLOCK_BAND_MACROS = u_pipe.*
+# the context loop's registers and G1 behind them, on the taps of one branch buffer
+export CLOCK_LOOP_REGISTERS = u_pipe.x_state* u_pipe.x_base_thermometer* u_pipe.x_next_thermometer* u_pipe.x_cpl_* \
+	u_regen.g1_*
 export PORT_HOLD_EXCLUDE = clk ring_clk rst_n ring_rst_n ring_in_valid ring_in_data*

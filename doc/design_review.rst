@@ -255,10 +255,14 @@ or run has not been run yet (planned).
      - medium
      - the 50 ps allowed at the tree split into 30 ps of skew between a
        path's registers, 10 ps of clock derate and 10 ps of hold cells;
-       the loop's registers under one tap
+       the loop's registers under one tap; one tap over the loop's 99 by
+       120 um drove its gates at 150 to 206 ps of slew, so the loop's
+       registers hang on the taps of one branch buffer instead
      - stage figures after the tree with the loop's launch and capture
        clock arrivals in the run record
-     - planned (run signoff-3)
+     - tree trial d4 of cts-5: loop registers within 21.8 ps of each other,
+       18 to 31 ps of late launch against early capture on the worst loop
+       paths; the full-run figure comes from the release run
    * - RV-6
      - A worst path at +35 ps at global route that loses 35 ps at
        extraction meets the stage margins while its two slacks lie 35 ps

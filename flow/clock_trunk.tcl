@@ -142,23 +142,37 @@ foreach iterm [sinks_of $clk_net] {
     dict lappend regions [expr {$x < $bank_west ? "west" : "band"}] $iterm
 }
 
+# context loop registers
+proc loop_register {iterm} {
+    foreach pattern $::env(CLOCK_LOOP_REGISTERS) {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Ungated registers and the macros' stand-ins of each region are split by location into groups of at most
-# CLOCK_GATE_MAX_SINKS, each under a group buffer at its centre, as the gates' registers are.
+# CLOCK_GATE_MAX_SINKS, each under a group buffer at its centre, as the gates' registers are. The loop's ungated
+# registers are grouped apart, so that their group buffers can hang on the loop's taps.
 set group_master [trunk_master $::env(CLOCK_GROUP_BUFFER)]
 set nodes [dict create west {} band {}]
 set groups 0
 foreach region {west band} {
     set free {}
+    set free_loop {}
     foreach iterm [dict get $regions $region] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(DFF|SDF)} $master]} {
-            lappend free $iterm
-        } else {
+        if {![regexp {^(DFF|SDF)} $master]} {
             dict lappend nodes $region $iterm
+        } elseif {[loop_register $iterm]} {
+            lappend free_loop $iterm
+        } else {
+            lappend free $iterm
         }
     }
     set index 0
-    foreach group [split_by_location $free $largest] {
+    foreach group [concat [split_by_location $free_loop $largest] [split_by_location $free $largest]] {
         if {[llength $group] == 0} {
             continue
         }
@@ -181,8 +195,8 @@ foreach region {west band} {
 }
 
 # Taps: the nodes are split by location into clusters of at most CLOCK_TAP_NODES, each under a tap buffer at its
-# register centroid. The taps are split the same way among branch buffers of at most CLOCK_BRANCH_TAPS, each at
-# the centroid of its taps, and the branch buffers hang on the split buffer's net. The root sits at the pin, and
+# register centroid. CLOCK_BRANCHES branch buffers, each at the centroid of its taps, hang on the split
+# buffer's net. The root sits at the pin, and
 # its net runs on M6 and M7 to the split, at the register centroid of the whole block.
 proc weighted_centre {iterms} {
     set sum_x 0.0
@@ -205,11 +219,44 @@ set tap_master [trunk_master $::env(CLOCK_TAP_BUFFER)]
 set trunk_master [trunk_master $::env(CLOCK_TRUNK_BUFFER)]
 set margin [expr {4 * $dbu}]
 set all_nodes [concat [dict get $nodes west] [dict get $nodes band]]
+
+# The nodes over any of the loop's registers are clustered apart, and their taps share one branch buffer. One tap
+# over all of them (33 nodes across 99 by 120 um) gave its clock gates 150 to 206 ps of input slew and spread the
+# loop's registers over 71 ps (runs/cts-5.rst).
+proc node_sinks {iterm} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [sinks_of [[$inst findITerm GCLK] getNet]]
+    }
+    if {[string match clock_group_* [$inst getName]]} {
+        return [sinks_of [[$inst findITerm Y] getNet]]
+    }
+    return [list $iterm]
+}
+set loop_nodes {}
+set other_nodes {}
+foreach iterm $all_nodes {
+    set in_loop 0
+    foreach sink [node_sinks $iterm] {
+        incr in_loop [loop_register $sink]
+    }
+    if {$in_loop > 0} {
+        lappend loop_nodes $iterm
+    } else {
+        lappend other_nodes $iterm
+    }
+}
+set tap_span [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]
+set loop_clusters {}
+if {[llength $loop_nodes]} {
+    set loop_clusters [split_by_location $loop_nodes $::env(CLOCK_TAP_NODES) $tap_span]
+}
+set clusters [concat $loop_clusters [split_by_location $other_nodes $::env(CLOCK_TAP_NODES) $tap_span]]
+
 set taps {}
 set tap_weights [dict create]
 set index 0
-set tap_span [expr {int($::env(CLOCK_TAP_SPAN) * $dbu)}]
-foreach cluster [split_by_location $all_nodes $::env(CLOCK_TAP_NODES) $tap_span] {
+foreach cluster $clusters {
     lassign [weighted_centre $cluster] x y registers
     set name clock_tap_$index
     set inst [odb::dbInst_create $block $tap_master $name]
@@ -221,7 +268,7 @@ foreach cluster [split_by_location $all_nodes $::env(CLOCK_TAP_NODES) $tap_span]
         $iterm connect $net
     }
     hold_at $block $inst $x $y
-    lappend taps [list $inst $x $y $registers [llength $cluster]]
+    lappend taps [list $inst $x $y $registers [llength $cluster] [expr {$index < [llength $loop_clusters]}]]
     dict set tap_weights $name $registers
     incr index
 }
@@ -232,10 +279,39 @@ set root_x [expr {max($pin_x, [$core xMin] + $margin)}]
 set root_y [expr {[$core yMin] + $margin}]
 set trunk [trunk_buffer $block $trunk_master clock_trunk_root $clk_net $root_x $root_y]
 set split [trunk_buffer $block $trunk_master clock_trunk_split $trunk $split_x $split_y]
-set tap_inputs [lmap tap $taps {[lindex $tap 0] findITerm A}]
+
+# One branch buffer serves the loop's taps and one the band's, and the other taps of the west region are cut
+# into strips of equal count from south to north, one a branch buffer. Halving by the wider side made strips
+# that ran the whole height of the west region beside one along the band (runs/cts-5.rst).
+set loop_taps {}
+set band_taps {}
+set west_taps {}
+foreach tap $taps {
+    lassign $tap inst x y registers count in_loop
+    if {$in_loop} {
+        lappend loop_taps [$inst findITerm A]
+    } elseif {$x >= $bank_west} {
+        lappend band_taps [$inst findITerm A]
+    } else {
+        lappend west_taps [list $y [$inst findITerm A]]
+    }
+}
+set branches {}
+set strips $::env(CLOCK_BRANCHES)
+foreach group [list $loop_taps $band_taps] {
+    if {[llength $group]} {
+        lappend branches $group
+        incr strips -1
+    }
+}
+set west_taps [lmap item [lsort -real -index 0 $west_taps] {lindex $item 1}]
+set strip_taps [expr {int(ceil([llength $west_taps] / double(max($strips, 1))))}]
+for {set first 0} {$first < [llength $west_taps]} {incr first $strip_taps} {
+    lappend branches [lrange $west_taps $first [expr {$first + $strip_taps - 1}]]
+}
 set branch_nets {}
 set index 0
-foreach branch [split_by_location $tap_inputs $::env(CLOCK_BRANCH_TAPS)] {
+foreach branch $branches {
     lassign [centre_of $branch] x y
     set net [trunk_buffer $block $trunk_master clock_branch_$index $split $x $y]
     foreach iterm $branch {
@@ -281,9 +357,9 @@ foreach iterm [concat [dict get $nodes west] [dict get $nodes band]] {
 # The tree builder splits the list at blanks and keeps braces, so the names are joined plainly.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"
 foreach tap $taps {
-    lassign $tap inst x y registers count
-    utl::info FLW 786 [format "%s at (%.1f, %.1f): %d nodes, %d registers" [$inst getName] [expr {$x / $dbu}] \
-        [expr {$y / $dbu}] $count $registers]
+    lassign $tap inst x y registers count in_loop
+    utl::info FLW 786 [format "%s at (%.1f, %.1f): %d nodes, %d registers%s" [$inst getName] [expr {$x / $dbu}] \
+        [expr {$y / $dbu}] $count $registers [expr {$in_loop ? ", loop" : ""}]]
 }
 utl::info FLW 784 [format "clock trunk: split at (%.1f, %.1f), %d branch buffers, %d taps, %d group buffers, %d tree nets" \
     [expr {$split_x / $dbu}] [expr {$split_y / $dbu}] [llength $branch_nets] [llength $taps] $groups [llength $tree_nets]]

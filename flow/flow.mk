@@ -56,16 +56,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # routing for 31 extra iterations in signoff-2 and detoured long nets over a macro row (runs/grt-loss-1.rst),
 # so the tree nets take no rule; the trunk keeps its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
-# Node clusters of at most 40 registers within 60 um, taps over at most 16 nodes within 50 um, and branch
-# buffers over at most 4 taps gave the best tree of the trials (runs/cts-4.rst, trial c5).
+# Node clusters of at most 40 registers within 60 um. Taps of at most 16 nodes within 50 um made 37 taps under
+# 13 branch buffers, and the split's net across the block took 150 ps (runs/cts-5.rst), so taps take up to 32
+# nodes within 70 um and the split drives four branch buffers: the loop's taps, the band's, and the rest in strips.
 export CLOCK_GATE_MAX_SINKS = 40
 export CLOCK_GATE_MAX_SPAN = 60
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_NODES = 16
-export CLOCK_TAP_SPAN = 50
+# BUFx24 has the input capacitance of BUFx16f (2.27 fF at SS) and twice its drive, so the split and branch
+# nets, up to 130 um long, load their drivers no more.
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_TAP_NODES = 32
+export CLOCK_TAP_SPAN = 70
 export CLOCK_NODE_SPREAD = 30
-export CLOCK_BRANCH_TAPS = 4
+export CLOCK_NODE_MOVE = 10
+export CLOCK_BRANCHES = 4
 export CLOCK_GROUP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_NODE_TOLERANCE = 20

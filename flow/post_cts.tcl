@@ -28,6 +28,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 765 "$reconnected cloned clock gates given their original's clock net"
 
+# Where the tree builder's first buffer below a node stands away from it, the node, a clock gate or a group
+# buffer, drives that wire (a gate clone 23 um away took 70 ps, against 35 beside its buffer). Such a node moves
+# beside the buffer, so that the tap's buffer drives the longer wire instead.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+    } elseif {[string match clock_group_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+    } else {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$output getAvgXY] found x_node y_node
+    lassign [[lindex $loads 0] getAvgXY] found x_buffer y_buffer
+    if {abs($x_buffer - $x_node) + abs($y_buffer - $y_node) <= $::env(CLOCK_NODE_MOVE) * $dbu} {
+        continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr moved
+}
+utl::info FLW 766 "$moved clock nodes moved beside the first buffer below them"
+
 # Each macro gets a leaf buffer of its own, beside the one that drove its stand-in and fed from the same net, so
 # that its pins see the registers' buffer levels. The tree builder clusters several stand-ins onto one leaf, and
 # 25 fF a pin on that leaf broke the clock slew limit.

@@ -239,3 +239,22 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`grt-1`
+   * - cts-5 (c74768d flow)
+     - tree trials on grt-1's placement, stopped before repair, 4 threads
+     - not timed; SS insertion 435.3 to 423.7 ps, skew 73.8 to 49.2 ps
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`cts-5`
+   * - slew-1 (signoff-3's databases)
+     - trace of the slew misses and layer-RC endpoints; fanout limit 64 at
+       placement on grt-1's global placement
+     - +135.3 to +120.7 at placement with the limit
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`slew-1`
