@@ -36,6 +36,9 @@ proc um {value} {
 if {[$master getType] ne "BLOCK"} {
     fail "${design} is of class [$master getType], not BLOCK"
 }
+if {![$master getSymmetryX] || ![$master getSymmetryY] || [$master getSymmetryR90]} {
+    fail "${design} does not allow exactly the mirrors about X and Y"
+}
 if {abs([um [$master getWidth]] - $width) > 0.001 || abs([um [$master getHeight]] - $height) > 0.001} {
     fail [format "abstract %.3f x %.3f um, layout %.3f x %.3f um" [um [$master getWidth]] [um [$master getHeight]] $width $height]
 }

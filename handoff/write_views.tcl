@@ -120,6 +120,11 @@ foreach layer $layers {
     append obstruction [format "\n    LAYER %s ;\n     RECT  0 0 %.3f %.3f ;" $layer $width $height]
 }
 set text [string replace $text $start $end "$obstruction\n"]
+
+# The block may be placed mirrored about either axis, which a chip placer allows only when the abstract says so.
+if {[regsub {\n(\s*)CLASS BLOCK ;\n} $text "\n\\1CLASS BLOCK ;\n\\1SYMMETRY X Y ;\n" text] != 1} {
+    fail "no CLASS BLOCK line in the abstract to follow with its symmetry"
+}
 set handle [open $out/${design}.lef w]
 puts -nonewline $handle $text
 close $handle
