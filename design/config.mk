@@ -46,7 +46,9 @@ export SLVT_CONE_REGISTERS = u_pipe.x_state* u_pipe.x_base_thermometer* u_pipe.x
 export CLOCK_PORT = clk
 export CLOCK_PORTS = clk ring_clk
 export CLOCK_BAND_MACROS = u_pipe.*
-# the context loop's registers and G1 behind them, on the taps of one branch buffer
+# The context loop's registers, the bypass selects that launch into it, and G1 behind it hang on the taps of
+# one branch buffer. On another branch the bypass selects shared only the split with the loop, and their paths
+# into x_state lost 100 ps more than the plan's skew and derate (runs/tree-loss-1.rst).
 export CLOCK_LOOP_REGISTERS = u_pipe.x_state* u_pipe.x_base_thermometer* u_pipe.x_next_thermometer* u_pipe.x_cpl_* \
-	u_regen.g1_*
+	u_pipe.bypass_select* u_regen.g1_*
 export PORT_HOLD_EXCLUDE = clk ring_clk rst_n ring_rst_n ring_in_valid ring_in_data*

@@ -258,3 +258,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`slew-1`
+   * - tree-loss-1 (ec7a467 flow)
+     - trace of the setup lost at the tree stage, on a tree trial of grt-1's
+       placement before repair
+     - +124.5 at placement, -77.2 on the tree before repair (the trace's
+       own sessions)
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`tree-loss-1`
