@@ -269,3 +269,12 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`tree-loss-1`
+   * - rcfit-1 (signoff-3's databases)
+     - two layer RC fits with a via scale per cut layer, compared offline
+     - not a flow run
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`rcfit-1`
