@@ -260,9 +260,10 @@ or run has not been run yet (planned).
        registers hang on the taps of one branch buffer instead
      - stage figures after the tree with the loop's launch and capture
        clock arrivals in the run record
-     - tree trial d4 of cts-5: loop registers within 21.8 ps of each other,
-       18 to 31 ps of late launch against early capture on the worst loop
-       paths; the full-run figure comes from the release run
+     - run signoff-4: after the tree's repair the loop's worst path
+       (``bypass_select[3]`` into ``x_cpl_count[1]``) has +108.9 ps with the
+       launch clock at 374.1 ps and the capture at 327.5 ps (derated), so
+       the loop meets the 70 ps margin; the stage's miss lies in port paths
    * - RV-6
      - A worst path at +35 ps at global route that loses 35 ps at
        extraction meets the stage margins while its two slacks lie 35 ps
@@ -345,10 +346,10 @@ or run has not been run yet (planned).
      - choose the level nearest the mean and trim with a delay buffer
      - the macro line of the clock-tree script within 20 ps of the
        register mean at SS and FF
-     - closed at the tree stage in a tree trial on grt-1's placement
-       (248723b): bank macros 385.6 to 420.0 ps against a register mean of
-       401.9 ps, nine trim buffers; extracted figures come from the next
-       full run
+     - met at the tree stage (run signoff-4: macros 365.4 to 400.4 ps
+       against a register mean of 385.4 ps on placement parasitics, 15 trim
+       buffers) but open once extracted: the bank macros arrive 37 to 41 ps
+       after the register mean and set the 362.7 ps insertion
 
 The review also checked the following and found no fault: area and outline,
 row and channel widths, routing tracks across the channels with M6 and M7

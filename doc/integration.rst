@@ -4,23 +4,31 @@ Integration notes
 
 The chip places two instances of ``telde_rtx``, one for each NIC port. Both
 are the same hardened block with one GDS and one set of views, and no pin or
-strap tells them apart. Each instance learns its identity as a node number on
-the register ring after ring reset. Ports, words and registers are specified
-in *Telde-RTX interface*, and the design in *Telde-RTX specification*.
+strap tells them apart. Each instance learns its identity as a node number
+on the register ring after ring reset. Ports, words and registers are
+specified in *Telde-RTX interface*, and the design in *Telde-RTX
+specification*.
 
-The figures below come from run signoff-2 (commit 387b2a3), the last complete
-run, unless a table or sentence names another source. The block is not signed
-off, and the misses of that run that concern the chip are given where they
-arise.
+The figures below come from run signoff-4, ``make signoff`` of commit
+6882a31, whose views are those of release 1.0, unless a table or sentence
+names another source. The sign-off of that run ended in SIGNOFF FAIL, so the
+block is not signed off. Setup passes in both modes and hold in ``func``
+mode at every corner, and DRC, LVS and the static IR drop pass. The miss
+that concerns the chip is hold in ``shift`` mode on the ring inputs, given
+in *Port timing*. The others are the sustained event rate of the testbench,
+and the project's own checks of the clock insertion (362.7 ps at SS against
+350, at the bank macros) and of the global-route estimate against
+extraction. The flow constraints repair the ring inputs' shift-mode hold
+from commit ef16bec on.
 
 Outline and orientation
 =======================
 
 The block is a rectangle of 307.8 by 205.2 um (63,161 um2), long side
-east-west, with its origin at the south-west corner. The outline was fixed at
-RTL freeze by its row count. The core holds 744 rows of 0.27 um, so it is
-200.88 um high and lies 2.16 um inside the north and south die edges. The die
-is 1.5 times as wide as it is high, and the core, 303.696 um wide, lies
+east-west, with its origin at the south-west corner. The outline was fixed
+at RTL freeze by its row count. The core holds 744 rows of 0.27 um, so it is
+200.88 um high and lies 2.16 um inside the north and south die edges. The
+die is 1.5 times as wide as it is high, and the core, 303.696 um wide, lies
 2.052 um inside the east and west edges. Later netlists change the
 utilization of the block and leave its outline as it is.
 
@@ -28,10 +36,11 @@ The abstract obstructs M1 to M8 over the whole outline, so chip signals are
 routed around the block. M9 carries only the block's supply pins.
 
 The block may be placed in R0, MX, MY or R180 (N, FS, FN and S in DEF), and
-the two instances may take different orientations. A rotation by 90 degrees
-is not allowed, because the pins on M4, M5 and M6 would then run against
-their layers' routing direction. A mirror moves the pin edges as below, and
-the clock entry goes with the south-west corner.
+the two instances may take different orientations. The abstract declares
+``SYMMETRY X Y``, so a chip placer accepts the two mirrors and R180. A
+rotation by 90 degrees is not allowed, because the pins on M4, M5 and M6
+would then run against their layers' routing direction. A mirror moves the
+pin edges as below, and the clock entry goes with the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -64,18 +73,19 @@ the clock entry goes with the south-west corner.
      - north-east corner
 
 Each signal pin is centred on one of the kit's routing tracks. In R0 and MY
-the pins stay on the chip's tracks when the block's origin lies on a multiple
-of 0.048 um in x and of 0.192 um in y. Swapping north and south (MX and
-R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
+the pins stay on the chip's tracks when the block's origin lies on a
+multiple of 0.048 um in x and of 0.192 um in y. Swapping north and south (MX
+and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-and the kit's track pattern, and has not been tried in a chip route.
+of run signoff-4 and the kit's track pattern, and has not been tried in a
+chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-2's final database by
+The table gives the 482 signal pins of run signoff-4's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -154,34 +164,42 @@ die from its edge and is 0.024 um wide, 0.032 um on M6.
      - x 69.852 to 94.428
      - ``ring_out_valid``, ``ring_out_data`` bits 0 to 31
 
-The pitch is 0.768 um on the west and south edges and about 0.19 um on the
-east edge. The four west groups are separated by four empty pitches. The ACK
-pins lie in the band between the two rows of bank macros (y 86.16 to
+The pitch is 0.768 um on the west and south edges and 0.19 um on average on
+the east edge. The four west groups are separated by four empty pitches. The
+ACK pins lie in the band between the two rows of bank macros (y 86.16 to
 119.016 um), with ``ack_valid`` and the even data bits on M4 and
 ``ack_ready`` and the odd data bits on M6.
 
 ``VDD`` and ``VSS`` are 14 stripes each on M9, 1.6 um wide, running from
 y = 2.151 to 203.049 um. The west edges of the ``VSS`` stripes lie at
-x = 6.652 + 21.6 n um (n = 0 to 13), and each ``VDD`` stripe lies 3.2 um east
-of its ``VSS`` stripe. The stripes mirror with the block, so in MY and R180
-each ``VDD`` stripe lies west of its ``VSS`` stripe.
+x = 6.652 + 21.6 n um (n = 0 to 13), and each ``VDD`` stripe lies 3.2 um
+east of its ``VSS`` stripe. The stripes mirror with the block, so in MY and
+R180 each ``VDD`` stripe lies west of its ``VSS`` stripe.
 
 Port timing
 ===========
 
 Every port is registered at its pin. A budget is the delay that the chip may
-spend outside the block, counted from the mean clock arrival at the block's
-registers, with a BUFx2_ASAP7_75t_R driving each input and 5 fF on each
-output. The constraints ``telde_rtx_func.sdc`` and ``telde_rtx_shift.sdc``
-hold the budgets. The sign-off of run signoff-2 found the mean arrival of
-``clk`` at 403.0 ps after the pin at SS, 306.3 ps at TT and 251.3 ps at FF,
-and that of ``ring_clk`` at 129.7, 91.5 and 70.6 ps.
+spend outside the block, counted from the clock arrival at a reference
+register of the block, the register whose arrival lies nearest the mean
+register arrival, with a BUFx2_ASAP7_75t_R driving each input and 5 fF on
+each output. The constraints ``telde_rtx_func.sdc`` and
+``telde_rtx_shift.sdc`` hold the budgets and look the reference register up
+as they are read. In run signoff-4 the reference register of ``clk`` at SS
+is ``u_pipe.x_state[380]$_DFFE_PP_/CLK``, whose clock arrives 322.8 ps after
+the pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.queue_tail[24]$_DFFE_PP_/CLK``, at 153.4 ps. The hand-off
+constraints name these two registers. At FF the constraints choose the
+register again, as sign-off does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-2, with
-its sign-off extraction and the constraints above, outside the sign-off
-command. Where they overlap with the sign-off's reports they are the same.
+for these notes with OpenSTA on the final database of run signoff-4 and its
+final extraction, which is the SPEF of the hand-off views, with the
+constraints above, at SS and FF, outside the sign-off command. The sign-off
+extracts the layout again with its own via resistances, so its slacks can
+differ from these by a few ps. Its worst output paths at SS and FF lie
+within 0.4 ps of the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -196,82 +214,102 @@ command. Where they overlap with the sign-off's reports they are the same.
    * - send request
      - west
      - 480
-     - 119.8
-     - 27.6
-     - ``send_req_data[48]``, ``send_req_data[8]``
+     - 129.5
+     - 50.8
+     - ``send_req_data[9]``, ``send_req_data[27]``
    * - grant
      - west
      - 480
-     - 25.9
-     - 51.3
-     - ``grant_ready``, ``grant_data[8]``
+     - 89.3
+     - 44.6
+     - ``grant_ready``, ``grant_data[0]``
    * - completion
      - west
      - 430
-     - 45.6
-     - 54.6
-     - ``cpl_ready``, ``cpl_data[5]``
+     - 136.0
+     - 20.3
+     - ``cpl_ready``, ``cpl_ready``
    * - retransmit command
      - west
      - 540
-     - 12.2
-     - 44.4
-     - ``rtx_ready``, ``rtx_data[48]``
+     - 60.2
+     - 53.4
+     - ``rtx_ready``, ``rtx_ready``
    * - ACK event
      - east
      - 600
-     - 118.0
-     - 49.5
-     - ``ack_valid``, ``ack_data[71]``
+     - 82.8
+     - 55.5
+     - ``ack_valid``, ``ack_data[4]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,394.3
-     - 17.9
-     - ``ring_in_data[24]``, ``ring_in_data[21]``
+     - 4,257.2
+     - 18.6
+     - ``ring_in_data[29]``, ``ring_in_data[27]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,045.2
-     - 44.0
-     - ``ring_out_data[11]``, ``ring_out_valid``
+     - 5,051.4
+     - 41.1
+     - ``ring_out_data[16]``, ``ring_out_data[27]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 98.5
-     - 39.9
-     - ``scan_in[15]``, ``scan_in[19]``
+     - 97.4
+     - 47.0
+     - ``scan_out[22]``, ``scan_in[23]``
    * - ``rst_n``, ``ring_rst_n``
      - south
      - asynchronous
-     - 1,136.2
+     - 1,136.3
      - not checked
      - ``rst_n``
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 2,563.8
-     - -28.1 (-35.5 at SS)
-     - ``scan_en``, ``scan_in[6]``
+     - 2,876.5
+     - -32.8 (-23.6 at SS)
+     - ``scan_en``, ``ring_in_data[27]``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
-synchronizer is bounded, at 1,200 ps. The smallest margins in ``func`` mode
-are on ``rtx_ready`` and ``grant_ready`` (12.2 and 25.9 ps at SS), which
-drive the output queues' registers. In ``shift`` mode ``scan_in[6]`` to
-``scan_in[16]`` miss hold, as *Scan* describes.
+synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
+mode are on ``rtx_ready``, ``ack_valid`` and ``grant_ready`` (60.2, 82.8 and
+89.3 ps at SS), and the smallest hold margins on the ring inputs and
+``cpl_ready`` (18.6 and 20.3 ps at FF).
+
+In ``shift`` mode the ring-domain registers take ``clk``, and the ring
+inputs then miss hold against it: ``ring_in_valid`` and ``ring_in_data[21]``
+to ``ring_in_data[27]`` at SS, by up to 23.6 ps, and ``ring_in_valid`` and
+27 of the 32 data bits at FF, by up to 32.8 ps. The flow's own constraints
+leave out the ring pins against ``clk``, so the hold repair does not see
+these paths. In ``shift`` mode the chip's path to each ring input must
+therefore take at least 23.6 ps at SS and 32.8 ps at FF, counted like the
+budgets from the reference arrival. The sign-off of run signoff-4 finds the
+same misses with its own extraction, by up to 21.8 ps over 15 endpoints at
+SS and 32.8 ps over 56 endpoints at FF. The other engine's ``ring_out`` data
+leaves at least 77.6 ps after its own reference arrival in ``shift`` mode at
+FF (a hold slack of 69.6 ps and the 8 ps hold uncertainty), so a direct ring
+connection between two instances whose ``clk`` arrives together should cover
+this. That follows from the two figures and has not been checked in a chip
+analysis. The ring inputs meet hold in ``func`` mode.
 
 Outside the block the chip must meet the following.
 
 * Each path to or from a port stays within the port's budget, counted from
-  the block's mean register clock arrival. A chip register whose clock comes
-  earlier or later than that arrival moves its budget by the difference.
+  the clock arrival at the block's reference register. A chip register whose
+  clock comes earlier or later than that arrival moves its budget by the
+  difference.
 * Each such path takes at least 0 ps from the same arrival. The hold slack
   above is what the block leaves for a clock offset the other way.
-* Inputs are driven with a slew no slower than that of BUFx2_ASAP7_75t_R
-  into the pin, because the hand-off timing models give input setup and hold
-  for that driver only. Outputs were timed with 5 fF, and the models give
+* Inputs are driven with a slew at the pin no slower than that of
+  BUFx2_ASAP7_75t_R (19.4 ps at SS on ``ack_valid``), with which the block's
+  side was timed. The hand-off timing models are written without a driving
+  cell on the inputs, so they give each input's setup and hold as one value
+  for a sharp edge at the pin, and the chip's analysis counts its own driver
+  and wire up to the pin. Outputs were timed with 5 fF, and the models give
   their delay for loads from 1.44 to 92.16 fF.
 * Reset pulses are no shorter than the minimum lengths in *Resets*.
 
@@ -282,14 +320,16 @@ Clocks
 ======
 
 ``clk`` (830 MHz) comes from the NIC spine. It enters on M5 at x = 3.036 um
-on the south edge, 3 um from the south-west corner, and a root buffer 9.3 um
-of wire from the pin drives the block's clock trunk on M6 and M7. The chip's
-clock tree must treat the pin as a sink with the block's insertion delay and
-clock the chip's registers that face the ports at the block's mean register
-arrival, since the port budgets count from it. The figures assume a
-BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.6 ps at SS.
+on the south edge, 3 um from the south-west corner. A root buffer 9.3 um
+from the pin drives the block's clock trunk on M6 and M7 to a split buffer,
+which drives four branch buffers and, below them, 28 tap buffers over the
+clock gates and group buffers. The chip's clock tree must treat the pin as a
+sink with the block's insertion delay and clock the chip's registers that
+face the ports at the arrival of the block's reference register, since the
+port budgets count from it. The figures assume a BUFx2_ASAP7_75t_R driving
+the pin, with a slew of 29.2 ps at SS.
 
-.. list-table:: ``clk``, run signoff-2, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-4, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -300,42 +340,45 @@ BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.6 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 400.7 to 449.2, mean 417.0
-     - 352.3 to 434.4
-     - 449.2
-     - 96.9
-     - 336.5 to 449.2 rising, 353.8 to 470.2 falling
+     - 302.7 to 346.9, mean 322.1
+     - 301.9 to 362.7
+     - 362.7
+     - 60.7
+     - 266.2 to 343.2 rising, 283.4 to 362.5 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 255.8 to 353.6 rising, 268.5 to 372.2 falling
+     - 207.7 to 269.2 rising, 219.0 to 286.2 falling
    * - FF
-     - 248.4 to 299.4, mean 259.9
-     - 219.8 to 271.6
-     - 299.4
-     - 79.6
-     - 210.9 to 299.4 rising, 221.2 to 316.5 falling
+     - 191.8 to 231.5, mean 207.1
+     - 204.5 to 235.3
+     - 235.3
+     - 43.5
+     - 174.2 to 226.8 rising, 182.8 to 242.0 falling
 
-At SS both limits are missed. The registers alone lie within 48.5 ps of each
-other, and the bank macros' clock pins come early. These are the figures of
-run signoff-2, the last complete run. The clock distribution has since been
-revised, with a branch level over more taps and smaller node clusters, and
-has not yet been through a full run, so the insertion delay and skew will
-change. The chip's clock balancing must use the figures of the run whose
-views it takes. The skew inside the block reaches the chip only through the
-port timing, which includes it.
+At SS the insertion delay misses its 350 ps limit by 12.7 ps, at the clock
+pin of the bank macro ``u_pipe.u_bmp1`` (362.7 ps), while the latest
+register is clocked at 346.9 ps. The bank macros' clock pins come up to 40.6
+ps after the register mean at SS. Skew is within its limit at both corners.
+The load of the macro clock pins comes from the macros' typical-only views,
+so the macro clock figures, and the insertion and skew that a macro pin
+sets, are estimates. The chip's clock balancing must use the figures of the
+run whose views it takes. For the views of release 1.0 the pin is a sink of
+322.1 ps at SS and 207.1 ps at FF, the mean register arrival without
+derates. The skew inside the block reaches the chip only through the port
+timing, which includes it.
 
-``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at
-x = 42.972 um on the south edge and clocks the 177 ring-domain registers of
-the ring node through a tree of 17 buffers and inverters. Its insertion
-delay was measured for these notes with the project's clock insertion and
-skew check on the final database and extraction of run signoff-2. In
-``shift`` mode the ring-domain registers take ``clk`` instead, through the
-test clock multiplexer.
+``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at x =
+42.972 um on the south edge and clocks the 177 ring-domain registers of the
+ring node through a tree of 25 buffers and inverters. Its insertion delay
+was measured for these notes with the project's clock insertion and skew
+check on the final database and extraction of run signoff-4. In ``shift``
+mode the ring-domain registers take ``clk`` instead, through the test clock
+multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-2
+.. list-table:: ``ring_clk``, run signoff-4
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -344,40 +387,40 @@ test clock multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 132.7 to 139.5, mean 136.2
-     - 6.8
-     - 120.8 to 139.5 rising, 120.9 to 146.6 falling
+     - 151.1 to 155.8, mean 153.4
+     - 4.7
+     - 106.6 to 121.7 rising, 112.8 to 135.4 falling
    * - TT
      - not measured
      - not measured
-     - 84.7 to 99.4 rising, 85.3 to 105.2 falling
+     - 79.1 to 90.3 rising, 81.1 to 97.4 falling
    * - FF
-     - 70.7 to 77.6, mean 74.3
-     - 6.9
-     - 65.0 to 77.6 rising, 66.1 to 83.1 falling
+     - 81.8 to 85.7, mean 83.7
+     - 3.9
+     - 63.7 to 72.8 rising, 64.1 to 77.3 falling
 
 Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low and may be asserted and released at any time,
-in either order. Each is synchronized to its clock by two flip-flops and used
+domain. Both are active low and may be asserted and released at any time, in
+either order. Each is synchronized to its clock by two flip-flops and used
 as a synchronous reset, so its clock must run for the whole reset.
 
-Each reset must be held low for at least 4 ``ring_clk`` periods and 8 ``clk``
-cycles. The ``ring_clk`` figure covers the
-ring handshake, since each side of the ring node sees the other domain's
-reset through a two-flop synchronizer and must see it with a period to
-spare. With the clocks of ``func`` mode the minimum is 40 ns. In ``shift``
-mode, with ``clk`` at 10 ns, the 8 ``clk`` cycles make it 80 ns.
+Each reset must be held low for at least 4 ``ring_clk`` periods and 8
+``clk`` cycles. The ``ring_clk`` figure covers the ring handshake, since
+each side of the ring node sees the other domain's reset through a two-flop
+synchronizer and must see it with a period to spare. With the clocks of
+``func`` mode the minimum is 40 ns. In ``shift`` mode, with ``clk`` at 10
+ns, the 8 ``clk`` cycles make it 80 ns.
 
 A reset from power-up runs as follows.
 
-#. Start ``clk`` and ``ring_clk`` and hold both resets low for at least
-   the minimum length.
+#. Start ``clk`` and ``ring_clk`` and hold both resets low for at least the
+   minimum length.
 #. Release the resets. Two ``clk`` edges after ``rst_n`` rises, the block
-   clears its context and deadline memories, which takes 256 ``clk`` cycles.
-   ``send_req_ready`` and ``ack_ready`` stay low until then, and
+   clears its bank macros and deadline memory, which takes 256 ``clk``
+   cycles. ``send_req_ready`` and ``ack_ready`` stay low until then, and
    ``grant_valid``, ``cpl_valid`` and ``rtx_valid`` stay low.
 #. Number the ring with an ENUM packet from the ring master. Until then the
    node is unnumbered and only forwards traffic.
@@ -418,14 +461,13 @@ Register ring
 =============
 
 The register ring passes through both engines, and ``ring_clk`` is common to
-all its nodes, since a flit passes from one node to the
-next in each ``ring_clk`` cycle. A node's ``ring_out_data`` and
-``ring_out_valid`` drive the next node's ``ring_in_data`` and
-``ring_in_valid``. The ring has no ready and no back-pressure. The ring pins
-lie on the south edge from x = 42.972 to 94.428 um (R0), with budgets of
-4,500 ps on each side, so a direct connection from one engine's ring out to
-the other's ring in is timed by the chip with the two instances' models at
-the 10 ns ``ring_clk`` period.
+all its nodes, since a flit passes from one node to the next in each
+``ring_clk`` cycle. A node's ``ring_out_data`` and ``ring_out_valid`` drive
+the next node's ``ring_in_data`` and ``ring_in_valid``. The ring has no
+ready and no back-pressure. The ring pins lie on the south edge from x =
+42.972 to 94.428 um (R0), with budgets of 4,500 ps on each side, so a direct
+connection from one engine's ring out to the other's ring in is timed by the
+chip with the two instances' models at the 10 ns ``ring_clk`` period.
 
 Nothing in the block sets its node number. After its ring reset a node is
 unnumbered, and the ring master numbers the ring by sending an ENUM packet
@@ -447,10 +489,10 @@ Scan
 
 The block has full scan in 24 chains, ``scan_in[i]`` to ``scan_out[i]``.
 ``test_mode`` is static within a mode. At 1 it makes the test clock
-multiplexer clock the ring-domain registers from ``clk``, so that every chain
-shifts on ``clk`` without lockup latches and ``ring_clk`` is unused. The
-clock gates' scan enables are tied to ``scan_en``, so every gated register
-shifts.
+multiplexer clock the ring-domain registers from ``clk``, so that every
+chain shifts on ``clk`` without lockup latches and ``ring_clk`` is unused.
+The clock gates' scan enables are tied to ``scan_en``, so every gated
+register shifts.
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +513,15 @@ shifts.
 
 The chains are stitched by location after placement, so their order changes
 with each layout, and test patterns are made from the netlist of the same
-run as the layout. The scan flip-flop (SDFH) has only a QN output, so each
+run as the layout. Every chain starts on a register of the ``clk`` domain
+and ends on a register of the ``clk`` domain outside the synchronizers, so
+no ring-domain register sits directly behind ``scan_in`` or in front of
+``scan_out``. The scan flip-flop (SDFH) has only a QN output, so each
 flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-2 (the build's chain report, and the chain trace of the project's scan shift check)
+.. list-table:: chains of run signoff-4 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -484,52 +529,68 @@ and carries no test meaning.
      - flip-flops each
      - end to end
      - note
-   * - 0 to 4
-     - 320
+   * - 0 to 6
+     - 322
      - not inverting
      -
-   * - 5 to 23
-     - 319
+   * - 7 to 23
+     - 321
      - inverting
-     - 7,661 flip-flops in all, the chains one flip-flop apart
+     - 7,711 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-2 at 100 MHz and passed. In ``shift`` mode every port
-has a budget of 4,000 ps. In run signoff-2, ``scan_in[6]`` to ``scan_in[16]``
-miss hold at their first flip-flops, in the ring node, by up to 35.5 ps at
-SS and 28.1 ps at FF with 0 ps outside. Until that is repaired, the chip's
-path to those pins must take at least 35.5 ps at SS and 28.1 ps at FF,
-counted like the budgets from the mean clock arrival.
+netlist of run signoff-4 at 100 MHz and passed. In ``shift`` mode every port
+has a budget of 4,000 ps. The scan inputs meet hold in ``shift`` mode, with
+47.8 ps at FF and 76.1 ps at SS, and the ring inputs miss it, as *Port
+timing* describes.
 
 Power
 =====
 
 The block's supply pins, ``VDD`` and ``VSS``, are on M9 over the block's M8
 and M9 mesh, and the chip grid connects to them there. Signals use M1 to M7
-only. The sign-off reports power at the typical corner only.
+only. The sign-off reports power at the typical corner (TT, 0.70 V, 25 C)
+only, from the activity of the testbench's workload run in ``func`` mode.
 
-.. list-table::
+The sign-off's total of 92.99 mW counts each macro twice. Every macro
+instance is given its power from its Liberty view, like every other cell,
+and the sign-off then adds to it the macro power that the specification
+gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
+1.2 mW for the 64x256 and 0.6 mW for each 64x64 macro, 29.4 mW for the 16
+macros. The table splits the total with the sign-off's power of each
+instance.
+
+.. list-table:: Power of one instance at TT, run signoff-4, sign-off power on the workload run
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 44 16 40
 
-   * - corner
-     - power of one instance
-     - source
-   * - TT (0.70 V, 25 C)
-     - 93.16 mW, an estimate: macros 74.12 mW, clock tree 6.77 mW, registers
-       5.14 mW, other logic 7.12 mW. About 133 mA from 0.70 V.
-     - run signoff-2, sign-off power on the testbench's workload run in
-       ``func`` mode
-   * - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - not measured
-     -
+   * - part
+     - power (mW)
+     - note
+   * - standard cells
+     - 18.90
+     - clock tree 7.48, registers 5.14, other logic 6.28
+   * - 16 macros, from their Liberty views
+     - 44.70
+     - 4 x 256x256 9.53, 8 x 256x128 18.98, 1 x 64x256 2.38, 3 x 64x64 13.81
+   * - 16 macros, the specification's figures added by the sign-off
+     - 29.40
+     - counted a second time
+   * - sign-off total
+     - 92.99
+     - about 133 mA from 0.70 V
 
-The macros' share rests on their typical-only views and the macro powers of
-the specification, so the total is an estimate.
+With each macro counted once, the block takes 63.59 mW with the macros'
+Liberty power or 48.30 mW with the specification's figures. The chip's power
+budget should take one of these, chosen by the SRAMs that replace the
+abstract macros. Every figure with a macro in it rests on the typical-only
+SRAM views or the specification's estimates, and is an estimate. Power at SS
+and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-2 computed it at TT with
-the power above and with ideal supplies on all 14 M9 stripes of each rail.
+from its own M9 pins. The sign-off of run signoff-4 computed it at TT with
+the total of 92.99 mW, so with each macro counted twice, and with ideal
+supplies on all 14 M9 stripes of each rail.
 
 .. list-table::
    :header-rows: 1
@@ -546,33 +607,34 @@ the power above and with ideal supplies on all 14 M9 stripes of each rail.
      - 2.5%
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
    * - ``VSS``
-     - 13.7 mV (mean 1.6 mV)
+     - 13.6 mV (mean 1.6 mV)
      - 1.95%
      - 2.5%
-     - ACK FIFO macro ``u_intake.u_ack_fifo_hi``, (118.5, 48.4) um
+     - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
 
 The figures rest on the estimated power and are estimates. In the chip the
 drop of the chip grid up to the block's pins adds to the drop inside the
 block. The chip's own drop budget is not known to the block, so it is shared
-out by rule. The chip grid must hold its drop at the block's M9 pins, on each
-rail, within the chip's budget less 2.5%, the block's limit rather than its
-measured 2.17% and 1.95%, because the block may use up to its limit in later
-runs. The chip grid must also connect to all 14 stripes of each rail, which
-the block's analysis assumed. A chip budget of 2.5% or less per rail leaves
-the chip grid nothing and has to be settled with the block team before the
-views are used.
+out by rule. The chip grid must hold its drop at the block's M9 pins, on
+each rail, within the chip's budget less 2.5%, the block's limit rather than
+its measured 2.17% and 1.95%, because the block may use up to its limit in
+later runs. The chip grid must also connect to all 14 stripes of each rail,
+which the block's analysis assumed. A chip budget of 2.5% or less per rail
+leaves the chip grid nothing and has to be settled with the block team
+before the views are used.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the block's views from the final database of
 ``make signoff`` into ``build/handoff``, and ``make signoff`` runs it.
-``HANDOFF_DIR`` moves the folder, and ``FLOW_RESULTS`` and
-``PLATFORM_COPY`` point the target at another run. None of the views is kept
-in the repository. Each view is read back by the tool that uses it, and the
-target fails on a missing file, a tool error or a failed read-back. A file
-``notes.txt`` beside the views names the database they were written from,
-the corners, the read-back results and the figures that are estimates.
+``HANDOFF_DIR`` moves the folder, and ``FLOW_RESULTS`` and ``PLATFORM_COPY``
+point the target at another run. None of the views is kept in the
+repository. Each view is read back by the tool that uses it, and the target
+fails on a missing file, a tool error or a failed read-back. A file
+``notes.txt`` beside the views lists them and names the database they were
+written from, the corners, the reference registers of the constraints, the
+read-back results and the figures that are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +648,9 @@ the corners, the read-back results and the figures that are estimates.
        cells included
      - KLayout: one top cell of the outline's extent
    * - ``telde_rtx.lef``
-     - the abstract: outline, signal pins on their edges, obstructions over
-       the whole outline on M1 to M8, and the ``VDD`` and ``VSS`` pins on M9
+     - the abstract: class BLOCK with ``SYMMETRY X Y``, outline, signal
+       pins on their edges, obstructions over the whole outline on M1 to M8,
+       and the ``VDD`` and ``VSS`` pins on M9
      - OpenROAD, with the kit's LEFs and the netlist
    * - ``telde_rtx.v``, ``telde_rtx_pg.v``
      - the netlist without supplies and physical-only cells, and the netlist
@@ -595,7 +658,8 @@ the corners, the read-back results and the figures that are estimates.
      - OpenROAD: ``read_verilog`` and ``link_design``
    * - ``telde_rtx_SS.lib``, ``telde_rtx_TT.lib``, ``telde_rtx_FF.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C), TT
-       (0.70 V, 25 C) and FF (0.77 V, 0 C)
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), written without the input
+       ports' driving cell
      - OpenSTA, against the netlist's ports
    * - ``telde_rtx.spef``
      - the OpenRCX parasitics of the final layout
@@ -609,25 +673,29 @@ block's supply pins, where the chip grid connects. M8 is obstructed, since
 it carries the block's own mesh.
 
 The constraints are those of sign-off with two changes. The port budgets
-count from the clock arrival at the register nearest the mean arrival at
-SS, which sign-off finds as it reads the constraints and the hand-off copy
-names with ``-reference_pin``. The clocks are propagated without
-condition. The flow's own constraints, ``constraints/telde_rtx_flow.sdc``,
-are not handed off.
+count from the clock arrival at the register nearest the mean arrival at SS,
+which sign-off finds as it reads the constraints and the hand-off copy names
+with ``-reference_pin``. The clocks are propagated without condition. The
+flow's own constraints, ``constraints/telde_rtx_flow.sdc``, are not handed
+off.
 
-The kit's OpenRCX rules hold one process corner, so a single SPEF serves
-every timing corner. The timing models contain no derates, so the chip's
-analysis must apply its own on-chip variation.
+The timing models are written from the functional constraints without their
+``set_driving_cell``, because the model writer would otherwise count the
+driver's delay, about 25 ps, into every input arc, and the chip's analysis
+counts its own drivers again. They also leave out the port delays, the
+output loads and the derates, so the chip's analysis must apply its own
+on-chip variation. The kit's OpenRCX rules hold one process corner, so a
+single SPEF serves every timing corner.
 
 The SRAM macros have only abstract views in the kit: LEF pins and
-obstructions, and Liberty at one typical corner. The GDS holds each macro
-as an empty cell of its name, which the SRAM layout must replace before
-DRC, LVS or tape-out. No port path starts or ends at a macro, so the timing
+obstructions, and Liberty at one typical corner. The GDS holds each macro as
+an empty cell of its name, which the SRAM layout must replace before DRC,
+LVS or tape-out. No port path starts or ends at a macro, so the timing
 models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-2 the target took 6 minutes with four
-threads and at most 1.6 GB of memory. ``make handoff-bad-input`` gives the
-read-back a SPEF cut off after half of its nets, which it must refuse; it
-was seen to refuse it on the views of run signoff-2.
+On the database of run signoff-4 the target took 270 s with four threads,
+and every view was read back. ``make handoff-bad-input`` gives the read-back
+a SPEF cut off after half of its nets, which it must refuse. On a copy of
+the views of run signoff-4 it refused a SPEF with 35,831 of its 69,262 nets.

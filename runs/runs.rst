@@ -278,3 +278,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-1`
+   * - signoff-4 (6882a31), release 1.0
+     - ``make signoff`` from a clean checkout, GDS and a complete sign-off
+       run (SIGNOFF FAIL)
+     - +135.3 at placement, -0.6 after the tree, +36.3 at global route,
+       +0.4 routed, +10.5 after the ECO, +22.0 at sign-off
+     - 0 at sign-off
+     - -32.8 at sign-off, shift mode, ring inputs (6,832 hold cells)
+     - none after 1 iteration
+     - 0 router markers; DRC and LVS pass
+     - 8,906 (sign-off)
+     - :doc:`signoff-4`

@@ -283,6 +283,8 @@ def routed_picture():
             label = "SPLIT"
         elif name.startswith("clock_tap_"):
             label = "TAP " + name[len("clock_tap_"):]
+        elif name.startswith("clock_branch_"):
+            label = "BRANCH " + name[len("clock_branch_"):]
         else:
             label = "REPEATER " + name
         labels.setdefault(label, (middle_x, middle_y))
