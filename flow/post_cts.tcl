@@ -250,63 +250,92 @@ foreach pin $register_pins {
 }
 set register_mean [expr {$total / [llength $register_pins]}]
 utl::info FLW 757 [format "mean register clock arrival %.1f ps over %d registers" $register_mean [llength $register_pins]]
+# Each climb or trim loads the nets that other macros hang on, so a macro balanced early in a pass can end late.
+# The macros are balanced in passes until a pass changes none of them, and their arrivals are reported after the
+# last legalization.
 set macro_trims 0
+set macro_pins [dict create]
 foreach item $::macro_clock_stand_ins {
     set macro [[lindex $item 1 0] getInst]
-    set pin [$macro getName]/[[[lindex $item 1 0] getMTerm] getName]
     set buffer [$block findInst clkbuf_macro_[regsub -all {[.\[\]]} [$macro getName] _]]
-    if {$buffer eq "NULL"} {
-        continue
+    if {$buffer ne "NULL"} {
+        set pin [$macro getName]/[[[lindex $item 1 0] getMTerm] getName]
+        dict set macro_pins $pin [list $buffer [clock_arrival $pin] {}]
     }
-    set before [clock_arrival $pin]
-    set lower ""
-    while {[clock_arrival $pin] > $register_mean + $::env(MACRO_CLOCK_TOLERANCE)} {
-        set source [[$buffer findITerm A] getNet]
-        set driver [driver_of $source]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set lower [list $source [clock_arrival $pin]]
-        set upper [[[$driver getInst] findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
-        estimate_parasitics -placement
-    }
-
-    # A climb moves the macro a whole buffer level earlier. Where that overshoots, the level below is taken back
-    # if it lies within the tolerance, and otherwise delay buffers ahead of the macro's own buffer bring the early
-    # macro to within it.
-    if {$lower ne "" && [clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) &&
-            abs([lindex $lower 1] - $register_mean) <= $::env(MACRO_CLOCK_TOLERANCE)} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $lower 0]
-        estimate_parasitics -placement
-    }
-    set trims 0
-    while {[clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) && $trims < $::env(MACRO_CLOCK_TRIMS)} {
-        set input [$buffer findITerm A]
-        set net [$input getNet]
-        set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_buffers]
-        set delayed [odb::dbNet_create $block clock_delay_${delay_buffers}_net]
-        $delayed setSigType CLOCK
-        [$delay findITerm A] connect $net
-        [$delay findITerm Y] connect $delayed
-        $input disconnect
-        $input connect $delayed
-        lassign [$input getAvgXY] found x y
-        $delay setLocation [expr {int($x)}] [expr {int($y)}]
-        $delay setPlacementStatus PLACED
-        incr delay_buffers
-        incr trims
-        incr macro_trims
-        estimate_parasitics -placement
-    }
-    utl::info FLW 758 [format "%s: clock arrival %.1f ps, %.1f before balancing, %d trim buffers" $pin \
-        [clock_arrival $pin] $before $trims]
 }
-if {$macro_trims > 0} {
-    detailed_placement {*}$::env(LEGALIZE_ARGS)
-    estimate_parasitics -placement
+for {set pass 1} {$pass <= $::env(MACRO_CLOCK_PASSES)} {incr pass} {
+    set changed 0
+    dict for {pin entry} $macro_pins {
+        lassign $entry buffer before trims
+        set start_net [[$buffer findITerm A] getNet]
+        set start_trims [llength $trims]
+
+        # A late macro first gives up its own trim buffers, then climbs one buffer level at a time.
+        set lower ""
+        while {[clock_arrival $pin] > $register_mean + $::env(MACRO_CLOCK_TOLERANCE)} {
+            set source [[$buffer findITerm A] getNet]
+            set driver [driver_of $source]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $upper
+            set driver_name [[$driver getInst] getName]
+            if {$driver_name in $trims} {
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $source
+                set trims [lsearch -all -inline -not -exact $trims $driver_name]
+                incr macro_trims -1
+            } else {
+                set lower [list $source [clock_arrival $pin]]
+            }
+            estimate_parasitics -placement
+        }
+
+        # A climb moves the macro a whole buffer level earlier. Where that overshoots, the level below is taken
+        # back if it lies within the tolerance, and otherwise delay buffers ahead of the macro's own buffer bring
+        # the early macro to within it.
+        if {$lower ne "" && [clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) &&
+                abs([lindex $lower 1] - $register_mean) <= $::env(MACRO_CLOCK_TOLERANCE)} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [lindex $lower 0]
+            estimate_parasitics -placement
+        }
+        while {[clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) && [llength $trims] < $::env(MACRO_CLOCK_TRIMS)} {
+            set input [$buffer findITerm A]
+            set net [$input getNet]
+            set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_buffers]
+            set delayed [odb::dbNet_create $block clock_delay_${delay_buffers}_net]
+            $delayed setSigType CLOCK
+            [$delay findITerm A] connect $net
+            [$delay findITerm Y] connect $delayed
+            $input disconnect
+            $input connect $delayed
+            lassign [$input getAvgXY] found x y
+            $delay setLocation [expr {int($x)}] [expr {int($y)}]
+            $delay setPlacementStatus PLACED
+            lappend trims [$delay getName]
+            incr delay_buffers
+            incr macro_trims
+            estimate_parasitics -placement
+        }
+        if {[[$buffer findITerm A] getNet] ne $start_net || [llength $trims] != $start_trims} {
+            incr changed
+        }
+        dict set macro_pins $pin [list $buffer $before $trims]
+    }
+    utl::info FLW 767 "macro clock pass $pass: $changed macros changed"
+    if {$changed == 0} {
+        break
+    }
+}
+detailed_placement {*}$::env(LEGALIZE_ARGS)
+estimate_parasitics -placement
+dict for {pin entry} $macro_pins {
+    lassign $entry buffer before trims
+    utl::info FLW 758 [format "%s: clock arrival %.1f ps, %.1f before balancing, %d trim buffers" $pin \
+        [clock_arrival $pin] $before [llength $trims]]
 }
 
 report_worst_slack -max -digits 1
