@@ -82,3 +82,46 @@ with the change and 6099 without. None of seeds 34, 36, 37, 41 and 43 was
 traced, so the change is not landed, and the false failures of seeds 28 and
 32 stay listed as a bench weakness. The sign-off bench check, coverage and
 mutants were not run with the change.
+
+Second change, landed
+=====================
+
+Seeds 36 and 41 were then traced cycle by cycle against the design's C-stage
+events, and neither is the design's.
+
+* Seed 36: the send for QP 64 (WR 1914) was accepted 7 cycles after an ACK
+  of its QP, so *Order* makes it wait for that ACK, which sat behind 60 to
+  80 cycles of ACK FIFO backlog. It was processed at cycle 8053 and got its
+  NOT_OPEN grant at 8061, as the scoreboard expected, but the bench's
+  settle step ends after 64 cycles without port activity, which came at
+  8052, while the FIFO was still draining events that give no output.
+* Seed 41, QP 578: the design ran a NAK, its continuation, a timer event, a
+  SACK, a send and three more continuations ahead of a later NAK, in an
+  order that *Order* allows. With the old scoreboard the later NAK's run is
+  expected ahead of the continuations. With the change above, plain replays
+  with a spurious timer event matched the same output value two cycles
+  earlier, so the interleaved pass never ran and the true order was lost.
+
+The change above is landed with one addition: the scoreboard reports
+whether a send lacks its grant or a QP still owes an output once its pending
+continuations run, and the bench's settle step waits, up to 1,024 cycles,
+until none does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs, unchanged design
+     - result
+   * - bench list of ``design.json`` (12 runs)
+     - 12 pass, event rate 991, longest run 12.3 s
+   * - seeds 25 to 50
+     - 25 pass, 28, 32 and 36 among them; 41 fails falsely as traced
+   * - ``signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants``
+     - design, bench, coverage and mutants pass
+
+Seed 41 stays a false failure of the scoreboard and a listed weakness. Two
+further replay changes that passed it either ran out of the work folder's
+8 GB on other seeds or failed seeds 28 and 32 again. Replaying a merged
+history loses orders, because merging keeps one history a state. A
+scoreboard that branches on timer events as they become possible, instead
+of replaying history, would remove the cause; it was not written.

@@ -178,37 +178,74 @@ package telde_rtx_scoreboard_pkg;
       return 0;
     endfunction
 
-    // The same steps from the start, with a timer event placed before step position and the first drain
-    // continuations then pending run right after it. The others run where the recorded steps or a later output
-    // place them, so a chain of continuations may straddle an event of its QP. The event may have been processed
-    // before inputs that were accepted before its deadline, so the timeout is judged at the cycle of the output
-    // that it explains. Exhausted is set when no larger drain can give another world.
-    function qp_world replay(int position, int drain, logic [9:0] qp, logic [3:0] retry_limit, longint cycle,
-                             ref bit exhausted);
+    // A copy with count pending continuations run, or null when fewer are pending.
+    function qp_world drained(logic [9:0] qp, int count, longint cycle);
       qp_world walker;
-      exhausted = 1;
-      walker = start.copy();
-      foreach (history[i]) begin
-        if (i == position) begin
-          if (!walker.timer_due(cycle)) return null;
-          if (!walker.timer_with_output(qp, retry_limit, history[i].cycle)) return null;
-          exhausted = 0;
-          for (int count = 0; count < drain; count++) begin
-            if (walker.pending.size() == 0) begin
-              exhausted = 1;
-              return null;
-            end
-            walker.apply_pending(qp, history[i].cycle);
-          end
-        end
-        if (history[i].kind == STEP_PENDING && walker.pending.size() == 0) continue;
-        if (!walker.perform(history[i])) return null;
+      walker = copy();
+      for (int i = 0; i < count; i++) begin
+        if (walker.pending.size() == 0) return null;
+        walker.apply_pending(qp, cycle);
       end
-      walker.inputs = inputs;
       return walker;
     endfunction
 
-    // Worlds of equal state are kept once, with the earliest arming cycles of the group.
+    // One recorded step, in place. A recorded continuation with none left is skipped, and an output taken where
+    // nothing is waiting on its stream first runs the pending continuations, as explain() does.
+    function bit follow(step_t step, logic [9:0] qp);
+      if (step.kind == STEP_PENDING && pending.size() == 0) return 1;
+      if (step.kind == STEP_TAKE) while (pending.size() != 0 && !waiting(step.stream)) apply_pending(qp, step.cycle);
+      return perform(step);
+    endfunction
+
+    // The same steps from the start, with a timer event placed before step position and any number of the
+    // continuations then pending run right after it. The others run where the recorded steps or a later output
+    // place them. Interleaved also lets pending continuations run just before the timer event and before each later
+    // input, because the timer's own chain may run among the chains that the recorded steps place. It costs far
+    // more, so it is tried only when no plain replay explains the output. The event may have been processed before
+    // inputs that were accepted before its deadline, so the timeout is judged at the cycle of the output that it
+    // explains.
+    function void replay(int position, bit interleaved, logic [9:0] qp, logic [3:0] retry_limit, longint cycle,
+                         ref qp_world out[$]);
+      qp_world walkers[$];
+      walkers.push_back(start.copy());
+      foreach (history[i]) begin
+        qp_world stepped[$];
+        foreach (walkers[w]) begin
+          if (i == position) begin
+            if (!walkers[w].timer_due(cycle)) continue;
+            for (int ahead = 0; ; ahead++) begin
+              qp_world early;
+              early = walkers[w].drained(qp, ahead, history[i].cycle);
+              if (early == null || (ahead > 0 && !interleaved)) break;
+              if (!early.timer_with_output(qp, retry_limit, history[i].cycle)) continue;
+              for (int behind = 0; ; behind++) begin
+                qp_world late;
+                late = early.drained(qp, behind, history[i].cycle);
+                if (late == null) break;
+                if (late.follow(history[i], qp)) stepped.push_back(late);
+              end
+            end
+          end else if (interleaved && i > position && history[i].kind == STEP_INPUT) begin
+            for (int ahead = 0; ; ahead++) begin
+              qp_world early;
+              early = walkers[w].drained(qp, ahead, history[i].cycle);
+              if (early == null) break;
+              if (early.follow(history[i], qp)) stepped.push_back(early);
+            end
+          end else if (walkers[w].follow(history[i], qp)) stepped.push_back(walkers[w]);
+        end
+        if (interleaved) merge_list(stepped);
+        walkers = stepped;
+        if (walkers.size() == 0 || walkers.size() > WORLD_LIMIT) return;
+      end
+      foreach (walkers[w]) begin
+        walkers[w].inputs = inputs;
+        out.push_back(walkers[w]);
+      end
+    endfunction
+
+    // Worlds of equal state are kept once, with the earliest arming cycles of the group. The world armed earliest
+    // stands for the group, so that its history, which later replays walk, agrees with the cycle kept.
     static function void merge_list(ref qp_world list[$]);
       qp_world kept[$];
       int seen[string];
@@ -220,8 +257,10 @@ package telde_rtx_scoreboard_pkg;
           seen[key] = kept.size();
           kept.push_back(list[i]);
         end else begin
-          if (list[i].armed_at < kept[seen[key]].armed_at) kept[seen[key]].armed_at = list[i].armed_at;
-          if (list[i].armed_before < kept[seen[key]].armed_before) kept[seen[key]].armed_before = list[i].armed_before;
+          longint armed_before;
+          armed_before = kept[seen[key]].armed_before;
+          if (list[i].armed_at < kept[seen[key]].armed_at) kept[seen[key]] = list[i];
+          if (armed_before < kept[seen[key]].armed_before) kept[seen[key]].armed_before = armed_before;
         end
       end
       list = kept;
@@ -461,6 +500,15 @@ package telde_rtx_scoreboard_pkg;
       return predicted;
     endfunction
 
+    function void replay_all(qp_world world, bit interleaved, logic [9:0] qp, int stream, logic [63:0] value,
+                             longint cycle, ref qp_world kept[$]);
+      foreach (world.history[position]) begin
+        qp_world replayed[$];
+        world.replay(position, interleaved, qp, retry_limit, cycle, replayed);
+        foreach (replayed[r]) void'(explain(replayed[r], qp, stream, value, cycle, kept));
+      end
+    endfunction
+
     // Explain one output of a QP. Unless the world predicted it, a timer event is also tried at each step that the
     // world has taken since one became possible, because the engine may have run it before inputs that the bench
     // saw earlier. This holds when a timer event now explains the output too: run before a send, a timer event's
@@ -475,19 +523,13 @@ package telde_rtx_scoreboard_pkg;
         explained = kept.size();
         predicted = explain(worlds[qp][i], qp, stream, value, cycle, kept);
         if (!predicted && stream != 0 && timers_possible && worlds[qp][i].start != null)
-          foreach (worlds[qp][i].history[position]) begin
-            bit exhausted;
-            exhausted = 0;
-            for (int drain = 0; !exhausted; drain++) begin
-              qp_world replayed;
-              replayed = worlds[qp][i].replay(position, drain, qp, retry_limit, cycle, exhausted);
-              if (replayed != null) void'(explain(replayed, qp, stream, value, cycle, kept));
-            end
-          end
+          replay_all(worlds[qp][i], 0, qp, stream, value, cycle, kept);
 
         // replays repeat one another, so equal worlds are merged before the next world adds more
         if (kept.size() > explained + 1) qp_world::merge_list(kept);
       end
+      if (kept.size() == 0 && stream != 0 && timers_possible)
+        foreach (worlds[qp][i]) if (worlds[qp][i].start != null) replay_all(worlds[qp][i], 1, qp, stream, value, cycle, kept);
       if (kept.size() == 0) begin
         string text;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
@@ -533,6 +575,32 @@ package telde_rtx_scoreboard_pkg;
     function void observe_retransmit(logic [63:0] word, longint cycle);
       retransmit_commands++;
       observe(word[9:0], 2, word, cycle, rtx_text(word));
+    endfunction
+
+    // A send without its grant, or a QP of which every order still owes an output. The engine can be that late
+    // after its ports have been idle for a while, because the ACK FIFO may still hold events that give no output.
+    function bit outputs_due();
+      if (sends.size() != 0) return 1;
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        bit settled;
+        if (abandoned[qp]) continue;
+        settled = 0;
+        foreach (worlds[qp][i]) begin
+          qp_world walker;
+          if (worlds[qp][i].inputs.size() != 0) continue;
+          walker = worlds[qp][i];
+          if (walker.pending.size() != 0) begin
+            walker = walker.copy();
+            while (walker.pending.size() != 0) walker.apply_pending(10'(qp), 0);
+          end
+          if (walker.settled()) begin
+            settled = 1;
+            break;
+          end
+        end
+        if (!settled) return 1;
+      end
+      return 0;
     endfunction
 
     // Once every port is idle, pending continuations must have run and every prediction must have been seen.

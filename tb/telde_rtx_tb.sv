@@ -604,7 +604,7 @@ module telde_rtx_tb;
     rtx_percent = 100;
     start = edge_count;
     sources_drained();
-    while (idle_cycles < quiet) @(negedge clk);
+    while (idle_cycles < quiet || (board.outputs_due() && idle_cycles < 1024)) @(negedge clk);
     board.final_check(edge_count);
     if (explicit_grants.size() != 0) fail($sformatf("directed case: %s never seen", grant_text(explicit_grants[0])));
     if (explicit_completions.size() != 0)

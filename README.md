@@ -73,7 +73,7 @@ Open:
 - the tree stage's margin: -0.6 ps after its repair against 70, in port paths whose hold cells (up to 159 ps, from the port hold margin) consume their setup (runs/signoff-4.rst, runs/tree-loss-1.rst);
 - the global-route estimate is 47.2 ps optimistic against extraction on `u_pipe.c_base_thermometer[17]`, whose high-fanout nets gain pin-access vias in detailed routing; a via scale per cut layer does not move it (runs/slew-1.rst, runs/rcfit-1.rst);
 - the event rate is 991 permille against 1,000; an intake change reaches 1,000 but fails further random seeds (runs/rate-1.rst);
-- the bench's scoreboard fails falsely on random seeds 28 and 32; a scoreboard change passes them but fails seeds 36 and 41, untraced, and is not landed (runs/scoreboard-1.rst);
+- the bench's scoreboard fails falsely on random seed 41 (traced: the design follows the specification there); the scoreboard change landed after release 1.0 passes seeds 25 to 50 otherwise, 28, 32 and 36 among them (runs/scoreboard-1.rst);
 - the mutant proofs rest on the invariant next PSN less base at most the window depth, which is not proven on the RTL, and the timer proof holds scan_en at 0;
 - power is reported at the typical corner only, and the sign-off's total counts each macro twice (above).
 
