@@ -278,7 +278,7 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-1`
-   * - signoff-4 (6882a31), release 1.0
+   * - signoff-4 (6882a31)
      - ``make signoff`` from a clean checkout, GDS and a complete sign-off
        run (SIGNOFF FAIL)
      - +135.3 at placement, -0.6 after the tree, +36.3 at global route,
@@ -289,3 +289,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 8,906 (sign-off)
      - :doc:`signoff-4`
+   * - signoff-5 (f10bbdb), release 1.0
+     - ``make signoff`` from a clean checkout, GDS and a complete sign-off
+       run (SIGNOFF FAIL, only on stale rows and the event-rate goal)
+     - +135.3 at placement, -0.6 after the tree, +36.3 at global route,
+       +9.0 routed, +18.3 after the ECO, +28.6 at sign-off
+     - 0 at sign-off
+     - +4.9 at sign-off, both modes (6,741 hold cells)
+     - none after 1 iteration
+     - 0 router markers; DRC and LVS pass
+     - 8,897 (sign-off)
+     - :doc:`signoff-5`

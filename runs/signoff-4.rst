@@ -1,11 +1,12 @@
 =====================================================================
-signoff-4: release 1.0, the branch-and-tap clock and the inherited flow
+signoff-4: the branch-and-tap clock and the inherited flow
 =====================================================================
 
 ``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` ran in a clean clone
 of commit 6882a31 with an empty build folder, 8 threads in the flow, from
-03:40 to 05:13 (1 hour 33 minutes). It is the run of release 1.0. It is the
-first full run of the branch-and-tap clock distribution (runs/cts-4.rst,
+03:40 to 05:13 (1 hour 33 minutes). It was made as the run of release 1.0;
+run signoff-5 of commit f10bbdb, which fixes the two causes found here,
+took its place. It is the first full run of the branch-and-tap clock distribution (runs/cts-4.rst,
 runs/cts-5.rst) with four branch buffers, the loop's taps on one branch,
 nodes moved beside their first tree buffer and macros trimmed to the
 register mean (CR-7), of global routing without the tree builder's rules,
