@@ -9,17 +9,17 @@ on the register ring after ring reset. Ports, words and registers are
 specified in *Telde-RTX interface*, and the design in *Telde-RTX
 specification*.
 
-The figures below come from run signoff-4, ``make signoff`` of commit
-6882a31, whose views are those of release 1.0, unless a table or sentence
+The figures below come from run signoff-5, ``make signoff`` of commit
+f10bbdb, whose views are those of release 1.0, unless a table or sentence
 names another source. The sign-off of that run ended in SIGNOFF FAIL, so the
-block is not signed off. Setup passes in both modes and hold in ``func``
-mode at every corner, and DRC, LVS and the static IR drop pass. The miss
-that concerns the chip is hold in ``shift`` mode on the ring inputs, given
-in *Port timing*. The others are the sustained event rate of the testbench,
-and the project's own checks of the clock insertion (362.7 ps at SS against
-350, at the bank macros) and of the global-route estimate against
-extraction. The flow constraints repair the ring inputs' shift-mode hold
-from commit ef16bec on.
+block is not signed off. Setup and hold pass in both modes at every corner,
+and DRC, LVS and the static IR drop pass. The sign-off failed on three rows
+of the block's list of open misses, which still expected the hold misses of
+``shift`` mode that the run no longer has and have since been removed, and
+the goal of the sustained event rate of the testbench is open (991 against
+1,000). The project's own
+checks miss on the clock insertion (350.0 ps at SS against its limit of 350,
+at a register) and on the global-route estimate against extraction.
 
 Outline and orientation
 =======================
@@ -79,13 +79,13 @@ and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-of run signoff-4 and the kit's track pattern, and has not been tried in a
+of run signoff-5 and the kit's track pattern, and has not been tried in a
 chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-4's final database by
+The table gives the 482 signal pins of run signoff-5's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -185,21 +185,23 @@ register of the block, the register whose arrival lies nearest the mean
 register arrival, with a BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output. The constraints ``telde_rtx_func.sdc`` and
 ``telde_rtx_shift.sdc`` hold the budgets and look the reference register up
-as they are read. In run signoff-4 the reference register of ``clk`` at SS
-is ``u_pipe.x_state[380]$_DFFE_PP_/CLK``, whose clock arrives 322.8 ps after
-the pin without derates, and that of ``ring_clk`` is
-``u_ring.u_port.queue_tail[24]$_DFFE_PP_/CLK``, at 153.4 ps. The hand-off
-constraints name these two registers. At FF the constraints choose the
+as they are read. In run signoff-5 the reference register of ``clk`` at SS
+is ``u_intake.u_continuation_queue.store[6][33]$_DFFE_PP_/CLK``, whose clock
+arrives 318.6 ps after the pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.request_data[29]$_DFFE_PP_/CLK``, at 154.7 ps. In ``shift``
+mode the reference register of ``clk`` is
+``u_intake.u_continuation_queue.store[4][30]$_DFFE_PP_/CLK``. The hand-off
+constraints name these registers. At FF the constraints choose the
 register again, as sign-off does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-4 and its
+for these notes with OpenSTA on the final database of run signoff-5 and its
 final extraction, which is the SPEF of the hand-off views, with the
 constraints above, at SS and FF, outside the sign-off command. The sign-off
 extracts the layout again with its own via resistances, so its slacks can
 differ from these by a few ps. Its worst output paths at SS and FF lie
-within 0.4 ps of the figures below.
+within 1.6 ps of the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -214,50 +216,50 @@ within 0.4 ps of the figures below.
    * - send request
      - west
      - 480
-     - 129.5
-     - 50.8
+     - 140.3
+     - 50.2
      - ``send_req_data[9]``, ``send_req_data[27]``
    * - grant
      - west
      - 480
-     - 89.3
-     - 44.6
+     - 73.5
+     - 44.9
      - ``grant_ready``, ``grant_data[0]``
    * - completion
      - west
      - 430
-     - 136.0
-     - 20.3
+     - 129.9
+     - 22.8
      - ``cpl_ready``, ``cpl_ready``
    * - retransmit command
      - west
      - 540
-     - 60.2
-     - 53.4
+     - 68.9
+     - 53.6
      - ``rtx_ready``, ``rtx_ready``
    * - ACK event
      - east
      - 600
-     - 82.8
-     - 55.5
+     - 80.7
+     - 53.5
      - ``ack_valid``, ``ack_data[4]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,257.2
-     - 18.6
-     - ``ring_in_data[29]``, ``ring_in_data[27]``
+     - 4,121.0
+     - 78.3
+     - ``ring_in_valid``, ``ring_in_data[14]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,051.4
-     - 41.1
+     - 5,052.9
+     - 41.2
      - ``ring_out_data[16]``, ``ring_out_data[27]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 97.4
-     - 47.0
+     - 90.4
+     - 41.0
      - ``scan_out[22]``, ``scan_in[23]``
    * - ``rst_n``, ``ring_rst_n``
      - south
@@ -268,33 +270,27 @@ within 0.4 ps of the figures below.
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 2,876.5
-     - -32.8 (-23.6 at SS)
-     - ``scan_en``, ``ring_in_data[27]``
+     - 2,827.4
+     - 23.5 (71.1 at SS)
+     - ``scan_en``, ``cpl_ready``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
 synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
-mode are on ``rtx_ready``, ``ack_valid`` and ``grant_ready`` (60.2, 82.8 and
-89.3 ps at SS), and the smallest hold margins on the ring inputs and
-``cpl_ready`` (18.6 and 20.3 ps at FF).
+mode are on ``rtx_ready``, ``grant_ready`` and ``ack_valid`` (68.9, 73.5 and
+80.7 ps at SS), and the smallest hold margins on ``cpl_ready`` and the scan
+inputs (22.8 and 41.0 ps at FF).
 
-In ``shift`` mode the ring-domain registers take ``clk``, and the ring
-inputs then miss hold against it: ``ring_in_valid`` and ``ring_in_data[21]``
-to ``ring_in_data[27]`` at SS, by up to 23.6 ps, and ``ring_in_valid`` and
-27 of the 32 data bits at FF, by up to 32.8 ps. The flow's own constraints
-leave out the ring pins against ``clk``, so the hold repair does not see
-these paths. In ``shift`` mode the chip's path to each ring input must
-therefore take at least 23.6 ps at SS and 32.8 ps at FF, counted like the
-budgets from the reference arrival. The sign-off of run signoff-4 finds the
-same misses with its own extraction, by up to 21.8 ps over 15 endpoints at
-SS and 32.8 ps over 56 endpoints at FF. The other engine's ``ring_out`` data
-leaves at least 77.6 ps after its own reference arrival in ``shift`` mode at
-FF (a hold slack of 69.6 ps and the 8 ps hold uncertainty), so a direct ring
-connection between two instances whose ``clk`` arrives together should cover
-this. That follows from the two figures and has not been checked in a chip
-analysis. The ring inputs meet hold in ``func`` mode.
+In ``shift`` mode the ring-domain registers take ``clk`` through the test
+clock multiplexer, and the ring inputs are timed against ``clk``. The flow's
+own constraints give the ring inputs ``clk``'s minimum input delay of 0, so
+the hold repair of the clock tree covers these paths, and they give no
+maximum delay, so no setup path arises at the functional period. The ring
+inputs meet hold in ``shift`` mode with 27.6 ps at FF and 109.1 ps at SS,
+and in ``func`` mode with 78.3 ps at FF. The smallest hold margin of any
+port in ``shift`` mode is 23.5 ps at FF, on ``cpl_ready``. The sign-off of
+run signoff-5 finds no hold miss in either mode at any corner.
 
 Outside the block the chip must meet the following.
 
@@ -305,7 +301,7 @@ Outside the block the chip must meet the following.
 * Each such path takes at least 0 ps from the same arrival. The hold slack
   above is what the block leaves for a clock offset the other way.
 * Inputs are driven with a slew at the pin no slower than that of
-  BUFx2_ASAP7_75t_R (19.4 ps at SS on ``ack_valid``), with which the block's
+  BUFx2_ASAP7_75t_R (19.7 ps at SS on ``ack_valid``), with which the block's
   side was timed. The hand-off timing models are written without a driving
   cell on the inputs, so they give each input's setup and hold as one value
   for a sharp edge at the pin, and the chip's analysis counts its own driver
@@ -329,7 +325,7 @@ face the ports at the arrival of the block's reference register, since the
 port budgets count from it. The figures assume a BUFx2_ASAP7_75t_R driving
 the pin, with a slew of 29.2 ps at SS.
 
-.. list-table:: ``clk``, run signoff-4, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-5, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -340,45 +336,45 @@ the pin, with a slew of 29.2 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 302.7 to 346.9, mean 322.1
-     - 301.9 to 362.7
-     - 362.7
-     - 60.7
-     - 266.2 to 343.2 rising, 283.4 to 362.5 falling
+     - 302.8 to 350.0, mean 320.4
+     - 298.9 to 340.6
+     - 350.0
+     - 51.1
+     - 267.3 to 330.5 rising, 284.5 to 348.7 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 207.7 to 269.2 rising, 219.0 to 286.2 falling
+     - 208.6 to 258.2 rising, 219.9 to 275.3 falling
    * - FF
-     - 191.8 to 231.5, mean 207.1
-     - 204.5 to 235.3
-     - 235.3
-     - 43.5
-     - 174.2 to 226.8 rising, 182.8 to 242.0 falling
+     - 192.0 to 228.2, mean 205.2
+     - 201.3 to 224.9
+     - 228.2
+     - 36.2
+     - 174.2 to 219.7 rising, 183.0 to 234.8 falling
 
-At SS the insertion delay misses its 350 ps limit by 12.7 ps, at the clock
-pin of the bank macro ``u_pipe.u_bmp1`` (362.7 ps), while the latest
-register is clocked at 346.9 ps. The bank macros' clock pins come up to 40.6
-ps after the register mean at SS. Skew is within its limit at both corners.
-The load of the macro clock pins comes from the macros' typical-only views,
-so the macro clock figures, and the insertion and skew that a macro pin
-sets, are estimates. The chip's clock balancing must use the figures of the
-run whose views it takes. For the views of release 1.0 the pin is a sink of
-322.1 ps at SS and 207.1 ps at FF, the mean register arrival without
-derates. The skew inside the block reaches the chip only through the port
-timing, which includes it.
+At SS the latest register, ``u_pipe.c_state[179]``, is clocked at 350.0 ps,
+which the check reports as a miss of its 350 ps limit. The macros' clock
+pins are balanced against the registers in passes until none changes, and
+lie at 298.9 to 340.6 ps at SS, inside the spread of the registers (302.8 to
+350.0 ps). Skew is within its limit at both corners. The load of the macro
+clock pins comes from the macros' typical-only views, so the macro clock
+figures, and the insertion and skew that a macro pin sets, are estimates.
+The chip's clock balancing must use the figures of the run whose views it
+takes. For the views of release 1.0 the pin is a sink of 320.4 ps at SS and
+205.2 ps at FF, the mean register arrival without derates. The skew inside
+the block reaches the chip only through the port timing, which includes it.
 
 ``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at x =
 42.972 um on the south edge and clocks the 177 ring-domain registers of the
 ring node through a tree of 25 buffers and inverters. Its insertion delay
 was measured for these notes with the project's clock insertion and skew
-check on the final database and extraction of run signoff-4. In ``shift``
+check on the final database and extraction of run signoff-5. In ``shift``
 mode the ring-domain registers take ``clk`` instead, through the test clock
 multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-4
+.. list-table:: ``ring_clk``, run signoff-5
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -387,17 +383,17 @@ multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 151.1 to 155.8, mean 153.4
-     - 4.7
-     - 106.6 to 121.7 rising, 112.8 to 135.4 falling
+     - 152.3 to 157.4, mean 154.7
+     - 5.1
+     - 106.7 to 122.1 rising, 112.9 to 135.8 falling
    * - TT
      - not measured
      - not measured
-     - 79.1 to 90.3 rising, 81.1 to 97.4 falling
+     - 79.1 to 90.7 rising, 81.1 to 97.9 falling
    * - FF
-     - 81.8 to 85.7, mean 83.7
-     - 3.9
-     - 63.7 to 72.8 rising, 64.1 to 77.3 falling
+     - 82.1 to 86.5, mean 84.2
+     - 4.4
+     - 63.7 to 73.2 rising, 64.1 to 77.8 falling
 
 Resets
 ======
@@ -521,7 +517,7 @@ flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-4 (the build's chain report, and the chain trace that the project's scan shift check uses)
+.. list-table:: chains of run signoff-5 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -539,10 +535,10 @@ and carries no test meaning.
      - 7,711 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-4 at 100 MHz and passed. In ``shift`` mode every port
+netlist of run signoff-5 at 100 MHz and passed. In ``shift`` mode every port
 has a budget of 4,000 ps. The scan inputs meet hold in ``shift`` mode, with
-47.8 ps at FF and 76.1 ps at SS, and the ring inputs miss it, as *Port
-timing* describes.
+41.7 ps at FF and 71.1 ps at SS, and so do the ring inputs, as *Port timing*
+describes.
 
 Power
 =====
@@ -560,7 +556,7 @@ gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
 macros. The table splits the total with the sign-off's power of each
 instance.
 
-.. list-table:: Power of one instance at TT, run signoff-4, sign-off power on the workload run
+.. list-table:: Power of one instance at TT, run signoff-5, sign-off power on the workload run
    :header-rows: 1
    :widths: 44 16 40
 
@@ -588,7 +584,7 @@ SRAM views or the specification's estimates, and is an estimate. Power at SS
 and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-4 computed it at TT with
+from its own M9 pins. The sign-off of run signoff-5 computed it at TT with
 the total of 92.99 mW, so with each macro counted twice, and with ideal
 supplies on all 14 M9 stripes of each rail.
 
@@ -695,7 +691,7 @@ models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-4 the target took 270 s with four threads,
+On the database of run signoff-5 the target took 248 s with four threads,
 and every view was read back. ``make handoff-bad-input`` gives the read-back
 a SPEF cut off after half of its nets, which it must refuse. On a copy of
-the views of run signoff-4 it refused a SPEF with 35,831 of its 69,262 nets.
+the views of run signoff-5 it refused a SPEF with 35,791 of its 69,172 nets.
