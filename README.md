@@ -62,7 +62,7 @@ Closed:
 - setup and hold at sign-off in both modes at every corner, slew and capacitance (371 pins in signoff-2, 22 in signoff-3, none since signoff-4), DRC, LVS, IR drop and the global-route margin (run signoff-5);
 - the hand-off views (`make handoff`, run by `make signoff`): GDS, a block LEF that allows the mirrors about X and Y, netlists, Liberty at SS, TT and FF written without the input driving cell, SPEF and both SDCs, each read back by its tool;
 - the own checks for scan shift, four-state reset, clock insertion and skew by budget stage, global route against extraction and the hand-off views, each with a bad-input test that was seen to fail (`make test-checks`, `make handoff-bad-input`);
-- CI (`make ci`) from a clean clone with an empty HOME in 16 minutes (commits ec7a467 and 686d64f).
+- CI (`make ci`) from a clean clone with an empty HOME in 14 to 16 minutes (commits ec7a467, 686d64f and f6dc75b; the commits after f6dc75b change only records, documents and the pending list).
 
 Open:
 - release 1.0 is not signed off (run signoff-5, SIGNOFF FAIL, with the event-rate goal open);
@@ -84,7 +84,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 16 minutes from a clean clone with an empty HOME (commits ec7a467 and 686d64f).
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 14 minutes from a clean clone with an empty HOME at commit f6dc75b.
 
 | target | what it builds |
 |---|---|
