@@ -1,4 +1,4 @@
-# equivalence proofs of the surviving mutants
+# window invariant and equivalence proofs of the surviving mutants
 MUTANT_DIR ?= build/mutants
 MUTANT_THREADS ?= 4
 
@@ -7,6 +7,7 @@ MUTANT_THREADS ?= 4
 # sby exits non-zero on a failed, undecided or timed-out proof, and on a control that passes
 mutant-proofs:
 	mkdir -p $(MUTANT_DIR)
+	cd formal && sby -f -j $(MUTANT_THREADS) --prefix $(abspath $(MUTANT_DIR))/window window_invariant.sby
 	cd formal && sby -f -j $(MUTANT_THREADS) --prefix $(abspath $(MUTANT_DIR))/end_next end_next_equivalence.sby
 	cd formal && sby -f -j $(MUTANT_THREADS) --prefix $(abspath $(MUTANT_DIR))/timer timer_write_equivalence.sby \
 		mutant104 mutant105 stuck104

@@ -300,3 +300,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 8,897 (sign-off)
      - :doc:`signoff-5`
+   * - mutants-2
+     - proof of the window invariant on the execute-stage update
+       (``sack_window``, sby, W = 128 and 64), with failing controls
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`mutants-2`
