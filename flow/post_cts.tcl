@@ -61,6 +61,60 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 766 "$moved clock nodes moved beside the first buffer below them"
 
+# The tree builder puts a buffer of its own at the root of each node's tree, so most nodes reached their
+# registers through two buffer levels, the first splitting into two to four leaf buffers beside it (320 of
+# 325 nodes in run signoff-5, 52 ps against the 45 of the leaf line). That buffer is taken out and the node,
+# sized up, drives the leaf buffers itself.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_NODE_GATE)]
+set group_master [[ord::get_db] findMaster $::env(CLOCK_NODE_GROUP)]
+if {$gate_master eq "NULL" || $group_master eq "NULL"} {
+    utl::error FLW 768 "clock node cells $::env(CLOCK_NODE_GATE) or $::env(CLOCK_NODE_GROUP) are not in the libraries"
+}
+set flattened 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm GCLK]
+        set master $gate_master
+    } elseif {[string match clock_group_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        set master $group_master
+    } else {
+        continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$first getName]]} {
+        continue
+    }
+    set leaf_net [[$first findITerm Y] getNet]
+    set leaves [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set all_buffers [expr {[llength $leaves] > 0 && [llength $leaves] <= $::env(CLOCK_NODE_LEAVES)}]
+    foreach iterm $leaves {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set all_buffers 0
+        }
+    }
+    if {!$all_buffers} {
+        continue
+    }
+    odb::dbInst_destroy $first
+    foreach iterm $leaves {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $leaf_net
+    $inst swapMaster $master
+    incr flattened
+}
+utl::info FLW 769 "$flattened clock nodes drive their leaf buffers directly"
+
 # Each macro gets a leaf buffer of its own, beside the one that drove its stand-in and fed from the same net, so
 # that its pins see the registers' buffer levels. The tree builder clusters several stand-ins onto one leaf, and
 # 25 fF a pin on that leaf broke the clock slew limit.

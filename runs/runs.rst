@@ -310,3 +310,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not run
      - :doc:`mutants-2`
+   * - cts-6
+     - node flattening, node cells and tap size on signoff-5's placement,
+       trees to balancing, and one tree stage and global route
+     - -3.0 after the tree, +37.0 at global route
+     - not timed
+     - +19.3 after the tree (4,553 hold cells)
+     - not run
+     - not run
+     - not measured
+     - :doc:`cts-6`
