@@ -680,8 +680,13 @@ The timing models are written from the functional constraints without their
 driver's delay, about 25 ps, into every input arc, and the chip's analysis
 counts its own drivers again. They also leave out the port delays, the
 output loads and the derates, so the chip's analysis must apply its own
-on-chip variation. The kit's OpenRCX rules hold one process corner, so a
-single SPEF serves every timing corner.
+on-chip variation. Each model is written in an OpenROAD session of its own
+with only its corner's libraries loaded, because with several corners loaded
+the fast model takes the slow corner's clock-to-output and hides hold misses
+at the chip level. In run signoff-5 the first clocked output arc of the
+models starts at 631 ps at SS, 473 ps at TT and 384 ps at FF. The kit's
+OpenRCX rules hold one process corner, so a single SPEF serves every timing
+corner.
 
 The SRAM macros have only abstract views in the kit: LEF pins and
 obstructions, and Liberty at one typical corner. The GDS holds each macro as
