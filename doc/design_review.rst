@@ -6,8 +6,9 @@ The plan was checked against the requirements by working concrete cases
 through it and recomputing its budgets. Only faults shown by a failing case
 are kept. Each fault changed the plan, and
 *Telde-RTX specification* holds the result. DR-1 to DR-11 come from that
-review. DR-12 to DR-16 were found in later work on the plan, and DR-17 in
-the bench after RTL freeze. RV-1 to RV-7 come from the review of the plan's
+review. DR-12 to DR-16 were found in later work on the plan, DR-17 in
+the bench after RTL freeze, and DR-18 and DR-19 in the trace of the
+workload's idle issue cycles and in the arbitration model of its fix. RV-1 to RV-7 come from the review of the plan's
 revision after the first full runs, and CR-1 to CR-7 from a review of the
 detailed design of that revision (the completion word in W1, the SLVT cones
 and the clock distribution) by working cases in tree trials. The review
@@ -192,6 +193,38 @@ or run has not been run yet (planned).
      - bench cases ``half_space_sack`` and three edge cases in ``test=wrap``
      - passed at the commit that adds the fix (test=wrap); not yet through
        the flow
+   * - DR-18
+     - Pair phase of ``test=workload``: the ACK for QP 10 issues and the
+       send for QP 14 (bank 2) is passed over. In the next cycle the send
+       is still held and the rule leaves the cycle empty, although the ACK
+       for QP 12 (bank 0) is clear. In the aligned phase the skid holds one
+       send, its successor is not yet accepted, and the ACK head waits
+       behind the send just issued. 22 idle cycles in 2,670, so 991
+       permille against the goal of 1,000.
+     - medium
+     - after a pass-over only an event of another bank or of the held QP
+       may issue, in place of the empty cycle. Colliding send and ACK
+       heads are ordered by their next events. A three-slot send skid and
+       a 64-entry order table
+     - arbitration model (``arbiter``, ``arbiter_empty_pass``). Sustained
+       phases of ``test=workload`` (``FIGURE event_rate_permille``)
+     - 1,000 permille and the bench list passed with the change (run
+       rate-2). Its first placement missed the 120 ps margin (-140.9 ps),
+       and with the order wait taken from registers it gave +121.8 ps
+       (run rate-2)
+   * - DR-19
+     - The tie-break of DR-18 as first written. The ACK for QP 4 holds the
+       turn and sends for QP 0 (bank 0) follow one another. The send goes
+       first because its next event repeats its QP, the ACK is then held
+       behind it and passed over for the next send to QP 0, the following
+       cycle is empty, and the tie-break applies again. The ACK never
+       issues.
+     - high
+     - a head that the tie-break has held back is not held back again
+       before it issues
+     - arbitration model, whose requester with the turn waits at most five
+       cycles (counterexample run ``arbiter_tie_break``)
+     - model passes (run rate-2); no bench case yet
    * - RV-1
      - The trunk drawn at twice the M6 minimum width (0.064 um). The kit's
        deck flags even multiples of the minimum width on M6 (M6.W.3) and

@@ -549,6 +549,9 @@ of the input transfer to the first edge at which the output valid is high.
      - 6
      -
 
+A send that arrives while an ACK event waits in the order table reaches its
+grant in 6 cycles, since its order lookup then takes a cycle of its own.
+
 Throughput is one event a cycle, sustained, when events spread over the banks
 or repeat a QP, including a send and an ACK for the same QP in consecutive
 cycles. A run of events for different QPs of one bank takes two cycles an

@@ -253,13 +253,19 @@ has 7 entries, the six stages from I1 to G2 and a fire mask of one QP.
 Arbitration model
 =================
 
-The send source, the ACK source and the timer event queue offer events for
-QPs 0 and 4 (bank 0) and 1 and 5 (bank 1). Priority rotates over the sources,
-except that a source held by the bank rule in a cycle when another source
-issued has priority in the next cycle. The model starts either with free
-sources or with aligned streams, sends for QPs 0, 1, 0, 1 and ACKs for QPs 4,
-5, 4, 5 that are never idle. It checks that I1 is empty only when no source
-has an eligible event, and that aligned streams issue an event every cycle.
+The four requesters of I1 (sends, ACK events, continuations and timer events)
+offer events for QPs 0 and 4 (bank 0) and 1 and 5 (bank 1). The model keeps
+the turn of the round robin, the pass-over flag, the event behind the send
+and ACK heads, which may be out of view, and the two deferral registers of
+the send/ACK tie-break. The grant is computed as the intake computes it, and
+a separate function states the rules as the specification gives them. The
+model starts either with free requesters or with aligned streams, sends for
+QPs 0, 1, 0, 1 and ACKs for QPs 4, 5, 4, 5 that are never idle.
+
+It checks that I1 is empty only when no event is issuable under the rules,
+that an issued event is issuable, that aligned streams lose no cycle, and
+that the requester holding the turn waits at most five cycles. A bound of
+four fails, so five is the longest wait.
 
 Results
 =======
@@ -286,9 +292,9 @@ The runs were made on the development machine with two threads.
      - 172
      - no error, all covers hit
    * - ``arbiter``
-     - 3,680
-     - 11,060
-     - below 1
+     - 1,190,205
+     - 5,022,205
+     - 10
      - no error
    * - ``drain``
      - 4,053,584
@@ -360,6 +366,20 @@ ports of the full design.
        then the rotation picks the ACK for QP 4 in the same bank and holds
        it, although the send for QP 1 could issue (DR-14).
      - aligned phase of ``test=workload``, one event a cycle
+   * - ``arbiter_empty_pass``
+     - The cycle after a pass-over is left empty while the passed-over
+       requester is still held, although an event that frees it could issue
+       (DR-18).
+     - sustained phases of ``test=workload``, one event a cycle
+   * - ``arbiter_pass_limit``
+     - A held requester is passed over in every cycle, and I1 issues an
+       event that the rules hold back.
+     - none yet
+   * - ``arbiter_tie_break``
+     - The tie-break as first written. The ACK for QP 4 holds the turn while
+       sends for QP 0 follow one another, the tie-break lets each send go
+       first, and the ACK waits past the bound (DR-19).
+     - none yet
 
 Findings
 ========
@@ -420,4 +440,7 @@ timer scan, the deadline memory, the ACK FIFO and the flow-through paths,
 the output queues beyond their credits, the ring node, the resets and the
 init sweep are left out.
 
-The arbitration model covers I1 alone, with four QPs in two banks.
+The arbitration model covers I1 alone, with four QPs in two banks. Credits,
+the order table and the first cycle of a send in the skid are left out. A
+head that they hold back takes no part in the arbitration, so it is covered
+by a request that arrives later.

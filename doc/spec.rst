@@ -212,8 +212,9 @@ G2 at n+5.
 
 A send therefore reaches its grant in 5 cycles against the limit of 7, and an
 ACK or NAK reaches its first retransmit command in 8 cycles against the limit
-of 11. A completion caused by an ACK leaves at edge 7, because its word is
-formed in W1 from the X results. Each path keeps at
+of 11. A send that arrives while an ACK is pending in the order table takes
+6 cycles (see *Event intake*). A completion caused by an ACK leaves at edge
+7, because its word is formed in W1 from the X results. Each path keeps at
 least one cycle in reserve for a register stage that layout may need, most
 likely a capture register beside the bank macros. The latencies as seen at
 the ports are tabulated in *Telde-RTX interface*, section *Latencies*.
@@ -577,7 +578,7 @@ may be processed in either order, and the outcome equals one of the two
 orders. Further apart, they are processed in handshake order. Sends and ACK
 events for different QPs are not ordered against each other. A send can
 still wait for an ACK event of another QP that shares its entry of the order
-table (32 entries, selected by QP bits 4:0 XOR bits 9:5), which affects only
+table (64 entries, selected by QP bits 5:0 XOR bits 9:6), which affects only
 its latency. A timer event
 and an ACK for one QP may be processed in either order, as may a continuation
 and a new event for its QP, since the continuation checks the state again.
@@ -626,9 +627,9 @@ Event intake
 ============
 
 Three sources compete for I1: the ACK source (port, retiming register and
-ACK FIFO), the send source (port and skid buffer) and the timer event queue,
-which holds timer events and continuations. A source's head event is
-eligible in a cycle when all of the following hold.
+ACK FIFO), the send source (port and a skid buffer of three slots) and the
+timer event queue, which holds timer events and continuations. A source's
+head event is eligible in a cycle when all of the following hold.
 
 * Its bank rule allows it. An event for a different QP of the same bank as
   the event issued in the previous cycle is not eligible.
@@ -640,15 +641,42 @@ Among the eligible sources one issues each cycle. The timer event queue
 presents its queued continuations and its timer events as two requesters, so
 priority rotates over four: sends, ACK events, continuations and timer
 events. When the requester whose turn it is would be held by the bank rule,
-the next requester that the rule allows issues and the held one keeps its
-turn. A requester is passed over at most once, so a stream of events for one
-QP cannot starve it, and the cycle after it was passed over is empty when it
-is still held. Otherwise a cycle is empty only when no source has an eligible
-event. For example, with sends
-for banks 0, 1, 2, 3 and ACKs for other QPs in the same bank order, a plain
-rotation holds each ACK behind the send to its bank and issues two events in
-three cycles. The rule above issues the next send in place of the held ACK
-and the ACK in the following cycle, which sustains one event a cycle.
+another requester that the rule allows issues and the held one keeps its
+turn. An event that frees the held requester for the next cycle is
+preferred, which is an event of another bank or of the held QP. The held
+requester is passed over at most once, so a stream of events for one QP
+cannot starve it. In the cycle after it was passed over, while it is still
+held, only a freeing event may issue. Otherwise a cycle is empty only when
+no source has an eligible event. For example, with sends for banks 0, 1, 2,
+3 and ACKs for other QPs in the same bank order, a plain rotation holds each
+ACK behind the send to its bank and issues two events in three cycles. The
+rule above issues the next send in place of the held ACK and the ACK in the
+following cycle, which sustains one event a cycle.
+
+A send head and an ACK head for different QPs of one bank, both eligible,
+hold each other for a cycle, whichever issues. The source whose next event
+is for another bank then goes first, because that event fills the next
+cycle and frees the other head. Failing that, a source whose next event
+repeats its QP goes first, which fills the next cycle only. The next event
+of the send source is the second skid slot, counted only when it was
+accepted before the current cycle and does not wait in the order table. The
+next event of the ACK source is the word behind the FIFO head in its spare
+registers. This tie-break does not apply in the cycle after a pass-over, and
+a head that it has held back once is not held back again before it issues,
+so that a stream of sends to one QP cannot starve an ACK of its bank. The
+arbitration model shows that a requester waits at most five cycles while it
+holds the turn.
+
+The third skid slot keeps the next send in view in the cycle after a take,
+because ``send_req_ready`` is registered and reopens the port only in that
+cycle. The order table is read once a cycle, for the send accepted in the
+previous cycle, and its result is registered in the slot, so the table read
+stays off the arbitration path. In that first cycle a send at the head of
+the skid is eligible only when no entry of the table is pending, which a
+register tells. Otherwise it is eligible from the next cycle, on the result
+of its lookup, and reaches its grant in 6 cycles. The tie-break likewise
+takes its inputs from registers, the two heads, the second skid slot and the
+word behind the FIFO head.
 
 Nothing issues before both the context sweep and the deadline sweep have
 finished. With CONTROL.enable at 0, ``send_req_ready`` and ``ack_ready``
@@ -1070,3 +1098,21 @@ from a run report, a review or a failing test, and is listed here with it.
      - Sign-off of run signoff-2 at SS: the worst endpoints were
        ``u_pipe.x_cpl_data``, -147.6 ps after the ECO, 24 to 37 levels
        against the 22 of the loop (RV-4, RV-7).
+   * - The send skid has three slots and the order table 64 entries. A
+       requester held by the bank rule prefers a freeing event, and after
+       a pass-over only a freeing event may issue, where the cycle was
+       empty before. Colliding send and ACK heads are ordered by their next
+       events, each head held back at most once, and ``regfile_fifo``
+       gives the word behind its head (DR-18, DR-19).
+     - The locked goal ``bench_event_rate_permille`` is 1,000 and commit
+       c1063f9 gave 991. Run rate-1 traced its 22 idle cycles to two
+       classes: 12 in which a passed-over send was still held while an ACK
+       was clear, and 10 in which the skid held one send, the next send was
+       not yet in view and the ACK head was held behind the send just
+       issued. Run rate-2 measures 1,000.
+   * - In the cycle of its order table lookup a send is eligible only
+       while no table entry is pending. Otherwise it issues from the next
+       cycle, and its grant takes 6 cycles against the limit of 7.
+     - Placement of run rate-2: -140.9 ps against the 120 ps margin, with
+       the intake's worst path at -77.7 ps over 32 levels from
+       ``send_slot_fresh`` through the table read into the arbitration.

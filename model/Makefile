@@ -7,7 +7,8 @@ CFLAGS = -O2 -mcx16
 LDLIBS = -lpthread
 
 MODELS = protocol pipeline arbiter
-COUNTEREXAMPLES = protocol_depth3 protocol_fatal protocol_unarmed pipeline_queue pipeline_hold arbiter_round_robin
+COUNTEREXAMPLES = protocol_depth3 protocol_fatal protocol_unarmed pipeline_queue pipeline_hold arbiter_round_robin \
+	arbiter_empty_pass arbiter_pass_limit arbiter_tie_break
 
 .PHONY: all $(MODELS) counterexamples $(COUNTEREXAMPLES) drain clean
 .SECONDARY:
@@ -45,6 +46,12 @@ $(BUILD)/pipeline_hold.m: pipeline.m | $(BUILD)
 	sed 's/SAME_BANK_HOLD : true;/SAME_BANK_HOLD : false;/' $< > $@
 $(BUILD)/arbiter_round_robin.m: arbiter.m | $(BUILD)
 	sed 's/BANK_AWARE_ARBITRATION : true;/BANK_AWARE_ARBITRATION : false;/' $< > $@
+$(BUILD)/arbiter_empty_pass.m: arbiter.m | $(BUILD)
+	sed 's/FREEING_AFTER_PASS : true;/FREEING_AFTER_PASS : false;/' $< > $@
+$(BUILD)/arbiter_pass_limit.m: arbiter.m | $(BUILD)
+	sed 's/PASS_OVER_LIMIT : true;/PASS_OVER_LIMIT : false;/' $< > $@
+$(BUILD)/arbiter_tie_break.m: arbiter.m | $(BUILD)
+	sed 's/TIE_BREAK_ONCE : true;/TIE_BREAK_ONCE : false;/' $< > $@
 
 expect_protocol_depth3 = base passed a packet the receiver lacks
 expect_protocol_fatal = fatal continuation ends a QP that had no fatal NAK
@@ -52,6 +59,9 @@ expect_protocol_unarmed = open QP with packets outstanding and no timer armed
 expect_pipeline_queue = an event in the timer event queue never waits for an entry
 expect_pipeline_hold = write meets a buffered write that cannot drain
 expect_arbiter_round_robin = I1 held for a cycle while another source could issue
+expect_arbiter_empty_pass = I1 held for a cycle while another source could issue
+expect_arbiter_pass_limit = I1 issued an event that the rules hold
+expect_arbiter_tie_break = the requester with the turn waited past the bound
 
 counterexamples: $(COUNTEREXAMPLES)
 

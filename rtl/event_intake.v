@@ -71,38 +71,43 @@ module event_intake #(
 
     wire accepting = started & cfg_enable;
 
-    // send port and skid, two slots, slot 0 oldest
+    // send port and skid, slot 0 oldest
+    // three slots keep the next send in view in the cycle after a take,
+    // because the registered ready reopens the port only in that cycle.
+    localparam SEND_SLOTS = 3;
+
     wire send_accept = send_req_valid & send_req_ready;
 
-    reg [1:0] send_slot_valid;
-    reg [59:0] send_slot_data [0:1];
-    reg [1:0] send_slot_fresh;
-    reg [1:0] send_slot_wait;
-    reg [15:0] send_slot_wait_sequence;
-    reg [15:0] send_slot_boundary;
-    reg [1:0] send_slot_reached;
+    reg [SEND_SLOTS-1:0] send_slot_valid;
+    reg [59:0] send_slot_data [0:SEND_SLOTS-1];
+    reg [SEND_SLOTS-1:0] send_slot_fresh;
+    reg [SEND_SLOTS-1:0] send_slot_wait;
+    reg [8*SEND_SLOTS-1:0] send_slot_wait_sequence;
+    reg [8*SEND_SLOTS-1:0] send_slot_boundary;
+    reg [SEND_SLOTS-1:0] send_slot_reached;
 
     wire send_valid = send_slot_valid[0];
     wire [59:0] send_head = send_slot_data[0];
-    wire [1:0] send_held = {1'b0, send_slot_valid[0]} + {1'b0, send_slot_valid[1]};
+    wire [1:0] send_held = {1'b0, send_slot_valid[0]} + {1'b0, send_slot_valid[1]} + {1'b0, send_slot_valid[2]};
     wire [1:0] send_held_next = send_held + {1'b0, send_accept} - {1'b0, send_take};
+    wire [1:0] send_fill = send_held - {1'b0, send_take};
 
     always @(posedge clk) begin
         if (rst) begin
             send_req_ready <= 1'b0;
         end else begin
-            send_req_ready <= accepting & (send_held_next < 2'd2);
+            send_req_ready <= accepting & (send_held_next < SEND_SLOTS);
         end
     end
 
     // ack sequence numbers and the last ack of each qp bucket
     reg [7:0] ack_sequence;
     reg [7:0] acks_issued;
-    reg [7:0] bucket_sequence [0:31];
-    reg [31:0] bucket_pending;
+    reg [7:0] bucket_sequence [0:63];
+    reg [63:0] bucket_pending;
     reg ack_port_valid;
-    wire [4:0] push_bucket;
-    wire [4:0] take_bucket;
+    wire [5:0] push_bucket;
+    wire [5:0] take_bucket;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -118,7 +123,7 @@ module event_intake #(
 
     always @(posedge clk) begin
         if (rst) begin
-            bucket_pending <= 32'd0;
+            bucket_pending <= 64'd0;
         end else begin
             if (take_clears_bucket) begin
                 bucket_pending[take_bucket] <= 1'b0;
@@ -126,6 +131,19 @@ module event_intake #(
             if (ack_port_valid) begin
                 bucket_pending[push_bucket] <= 1'b1;
             end
+        end
+    end
+
+    // no bucket pending in the next cycle
+    reg none_pending;
+    wire [63:0] take_bucket_bit = 64'd1 << take_bucket;
+    wire others_clear = ~|(bucket_pending & ~take_bucket_bit);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            none_pending <= 1'b1;
+        end else begin
+            none_pending <= ~ack_port_valid & others_clear & (~bucket_pending[take_bucket] | take_clears_bucket);
         end
     end
 
@@ -139,26 +157,38 @@ module event_intake #(
     // a send waits for the last earlier ack of its bucket, looked up in the
     // cycle after the handshake. an ack waits for a send of its own qp that
     // was accepted before it, found by the ack sequence at that lookup.
-    reg [1:0] slot_wait_now;
-    reg [1:0] slot_wait_next;
-    reg [15:0] slot_wait_sequence_next;
-    reg [15:0] slot_boundary_next;
-    reg [1:0] slot_reached_next;
-    reg [1:0] slot_blocks_ack;
-    reg [4:0] slot_bucket;
+    reg [SEND_SLOTS-1:0] slot_wait_now;
+    reg [SEND_SLOTS-1:0] slot_wait_next;
+    reg [8*SEND_SLOTS-1:0] slot_wait_sequence_next;
+    reg [8*SEND_SLOTS-1:0] slot_boundary_next;
+    reg [SEND_SLOTS-1:0] slot_reached_next;
+    reg [SEND_SLOTS-1:0] slot_blocks_ack;
+    reg [9:0] fresh_qp;
     integer slot;
 
     // ack queue head
     wire ack_head_valid;
     wire [83:0] ack_head;
+    wire ack_next_valid;
+    wire [83:0] ack_next;
+
+    // table read for the fresh slot
+    always @* begin
+        fresh_qp = 10'd0;
+        for (slot = 0; slot < SEND_SLOTS; slot = slot + 1) begin
+            fresh_qp = fresh_qp | ({10{send_slot_fresh[slot]}} & send_slot_data[slot][11:2]);
+        end
+    end
+
+    wire [5:0] fresh_bucket = bucket_of(fresh_qp);
+    wire fresh_pending = bucket_pending[fresh_bucket];
+    wire [7:0] fresh_sequence = bucket_sequence[fresh_bucket];
 
     always @* begin
-        for (slot = 0; slot < 2; slot = slot + 1) begin
-            slot_bucket = bucket_of(send_slot_data[slot][11:2]);
-
+        for (slot = 0; slot < SEND_SLOTS; slot = slot + 1) begin
             if (send_slot_fresh[slot]) begin
-                slot_wait_now[slot] = bucket_pending[slot_bucket];
-                slot_wait_sequence_next[8*slot +: 8] = bucket_sequence[slot_bucket];
+                slot_wait_now[slot] = fresh_pending;
+                slot_wait_sequence_next[8*slot +: 8] = fresh_sequence;
                 slot_boundary_next[8*slot +: 8] = ack_sequence;
                 slot_reached_next[slot] = (acks_issued == ack_sequence);
             end else begin
@@ -173,46 +203,38 @@ module event_intake #(
         end
     end
 
+    // skid shift and fill
+    integer position;
+
     always @(posedge clk) begin
-        if (rst) begin
-            send_slot_valid[0] <= 1'b0;
-            send_slot_valid[1] <= 1'b0;
-        end else begin
-            send_slot_valid[0] <= send_take ? (send_slot_valid[1] | send_accept) : (send_slot_valid[0] | send_accept);
-            send_slot_valid[1] <= send_take ? (send_slot_valid[1] & send_accept) : (send_slot_valid[1] | (send_slot_valid[0] & send_accept));
+        for (position = 0; position < SEND_SLOTS; position = position + 1) begin
+            if (rst) begin
+                send_slot_valid[position] <= 1'b0;
+            end else begin
+                send_slot_valid[position] <= (position < send_held_next);
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (send_take & send_slot_valid[1]) begin
-            send_slot_data[0] <= send_slot_data[1];
-            send_slot_fresh[0] <= 1'b0;
-            send_slot_wait[0] <= slot_wait_next[1];
-            send_slot_wait_sequence[7:0] <= slot_wait_sequence_next[15:8];
-            send_slot_boundary[7:0] <= slot_boundary_next[15:8];
-            send_slot_reached[0] <= slot_reached_next[1];
-        end else if (send_take | ~send_slot_valid[0]) begin
-            send_slot_data[0] <= send_req_data[59:0];
-            send_slot_fresh[0] <= send_accept;
-        end else begin
-            send_slot_fresh[0] <= 1'b0;
-            send_slot_wait[0] <= slot_wait_next[0];
-            send_slot_wait_sequence[7:0] <= slot_wait_sequence_next[7:0];
-            send_slot_boundary[7:0] <= slot_boundary_next[7:0];
-            send_slot_reached[0] <= slot_reached_next[0];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (send_take ? send_slot_valid[1] : send_slot_valid[0] & ~send_slot_valid[1]) begin
-            send_slot_data[1] <= send_req_data[59:0];
-            send_slot_fresh[1] <= send_accept;
-        end else begin
-            send_slot_fresh[1] <= 1'b0;
-            send_slot_wait[1] <= slot_wait_next[1];
-            send_slot_wait_sequence[15:8] <= slot_wait_sequence_next[15:8];
-            send_slot_boundary[15:8] <= slot_boundary_next[15:8];
-            send_slot_reached[1] <= slot_reached_next[1];
+        for (position = 0; position < SEND_SLOTS; position = position + 1) begin
+            if (send_take & (position + 1 < SEND_SLOTS) & send_slot_valid[above(position)]) begin
+                send_slot_data[position] <= send_slot_data[above(position)];
+                send_slot_fresh[position] <= 1'b0;
+                send_slot_wait[position] <= slot_wait_next[above(position)];
+                send_slot_wait_sequence[8*position +: 8] <= slot_wait_sequence_next[8*above(position) +: 8];
+                send_slot_boundary[8*position +: 8] <= slot_boundary_next[8*above(position) +: 8];
+                send_slot_reached[position] <= slot_reached_next[above(position)];
+            end else if (send_fill == position[1:0]) begin
+                send_slot_data[position] <= send_req_data[59:0];
+                send_slot_fresh[position] <= send_accept;
+            end else begin
+                send_slot_fresh[position] <= 1'b0;
+                send_slot_wait[position] <= slot_wait_next[position];
+                send_slot_wait_sequence[8*position +: 8] <= slot_wait_sequence_next[8*position +: 8];
+                send_slot_boundary[8*position +: 8] <= slot_boundary_next[8*position +: 8];
+                send_slot_reached[position] <= slot_reached_next[position];
+            end
         end
     end
 
@@ -261,6 +283,8 @@ module event_intake #(
         .pop(ack_take),
         .head_valid(ack_head_valid),
         .head_data(ack_head),
+        .next_valid(ack_next_valid),
+        .next_data(ack_next),
         .store_write(ack_store_write),
         .store_write_address(ack_store_write_address),
         .store_read(ack_store_read),
@@ -393,8 +417,11 @@ module event_intake #(
     wire rtx_ok = (rtx_credits != {RTX_BITS{1'b0}}) | (rtx_credit != 2'd0);
     wire reserve_ok = (continuation_free != {CONTINUATION_BITS{1'b0}}) | cont_release;
 
-    wire send_in_order = ~slot_wait_now[0];
-    wire ack_in_order = ~slot_blocks_ack[0] & ~slot_blocks_ack[1];
+    // a fresh send may issue only while no bucket is pending, which a register
+    // tells, so that the table read stays off the arbitration path. otherwise
+    // it issues from the next cycle, on the registered result of its lookup.
+    wire send_in_order = send_slot_fresh[0] ? none_pending : ~send_slot_wait[0];
+    wire ack_in_order = ~|slot_blocks_ack;
 
     wire send_ok = send_valid & accepting & send_in_order & grant_ok & (cpl_ok | ~send_uses_cpl);
     wire ack_ok = ack_head_valid & accepting & ack_in_order & cpl_ok & (rtx_ok | ~ack_uses_rtx) & (reserve_ok | ~ack_uses_continuation);
@@ -495,14 +522,47 @@ module event_intake #(
         oldest_qp <= recent_qp;
     end
 
-    // bank-aware round robin
-    // when the source whose turn it is would be held by the same-bank rule,
-    // the next clear source goes and the held one keeps its turn. a source is
-    // passed over at most once, which keeps a stream to one QP from starving it.
-    reg [1:0] turn;
+    // send/ack tie-break
+    // clear send and ack heads for different qps of one bank hold each other
+    // for a cycle. the source whose next word is in another bank goes first,
+    // else the one whose next word repeats its qp. next words are taken from
+    // registers only, and a fresh send is not counted. a head held back once
+    // is not held back again before it issues, because a stream of sends to
+    // one qp could otherwise starve an ack of its bank.
     reg turn_passed;
+    reg deferred_send;
+    reg deferred_ack;
 
-    wire [3:0] eligible = {fire_ok, cont_ok, ack_ok, send_ok};
+    wire [9:0] send_next_qp = send_slot_data[1][11:2];
+    wire [9:0] ack_next_qp = ack_next[11:2];
+    wire send_next_ready = send_slot_valid[1] & ~send_slot_fresh[1] & ~send_slot_wait[1];
+    wire heads_collide = (send_qp[1:0] == ack_qp[1:0]) & (send_qp != ack_qp);
+    wire heads_clear = send_ok & ~conflict[0] & ack_ok & ~conflict[1] & heads_collide & ~turn_passed & ~deferred_send & ~deferred_ack;
+    wire send_next_frees = send_next_ready & (send_next_qp[1:0] != send_qp[1:0]);
+    wire ack_next_frees = ack_next_valid & (ack_next_qp[1:0] != ack_qp[1:0]);
+    wire send_next_fills = send_next_frees | (send_next_ready & (send_next_qp == send_qp));
+    wire ack_next_fills = ack_next_frees | (ack_next_valid & (ack_next_qp == ack_qp));
+    wire send_first = heads_clear & ((send_next_frees & ~ack_next_frees) | (~ack_next_frees & send_next_fills & ~ack_next_fills));
+    wire ack_first = heads_clear & ((ack_next_frees & ~send_next_frees) | (~send_next_frees & ack_next_fills & ~send_next_fills));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            deferred_send <= 1'b0;
+            deferred_ack <= 1'b0;
+        end else begin
+            deferred_send <= (deferred_send | ack_first) & ~send_take;
+            deferred_ack <= (deferred_ack | send_first) & ~ack_take;
+        end
+    end
+
+    // bank-aware round robin
+    // a source held by the same-bank rule keeps its turn while another clear
+    // source goes, preferably one of another bank or of the held qp, which
+    // frees it. it is passed over at most once to keep a stream to one qp from
+    // starving it, and in the cycle after that only a freeing event may go.
+    reg [1:0] turn;
+
+    wire [3:0] eligible = {fire_ok, cont_ok, ack_ok & ~send_first, send_ok & ~ack_first};
     wire [3:0] clear = eligible & ~conflict;
     wire [7:0] eligible_twice = {eligible, eligible};
     wire [7:0] clear_twice = {clear, clear};
@@ -511,11 +571,25 @@ module event_intake #(
     wire [3:0] first_eligible = lowest_one(eligible_rotated);
     wire [3:0] first_clear = lowest_one(clear_rotated);
     wire first_is_clear = |(first_eligible & clear_rotated);
-    wire may_pass = ~(turn_passed & eligible_rotated[0]);
-    wire [3:0] grant_rotated = (first_is_clear | may_pass) ? first_clear : 4'd0;
-    wire [7:0] grant_twice = {grant_rotated, grant_rotated};
     wire [1:0] turn_back = 2'd0 - turn;
     wire [1:0] first_eligible_index = turn + {first_eligible[3] | first_eligible[2], first_eligible[3] | first_eligible[1]};
+    wire [39:0] requester_qp = {fire_head, cont_event_qp, ack_qp, send_qp};
+    wire [9:0] held_qp = requester_qp[10*turn +: 10];
+    wire [3:0] frees_held;
+
+    genvar requester;
+    generate
+        for (requester = 0; requester < 4; requester = requester + 1) begin : frees_check
+            assign frees_held[requester] = (requester_qp[10*requester +: 2] != held_qp[1:0]) | (requester_qp[10*requester +: 10] == held_qp);
+        end
+    endgenerate
+
+    wire [7:0] frees_twice = {frees_held, frees_held};
+    wire [3:0] frees_rotated = frees_twice[{1'b0, turn} +: 4];
+    wire [3:0] first_freeing = lowest_one(clear_rotated & frees_rotated);
+    wire may_pass = ~(turn_passed & eligible_rotated[0]);
+    wire [3:0] grant_rotated = (first_is_clear | ~eligible_rotated[0]) ? first_clear : ((|first_freeing) | ~may_pass) ? first_freeing : first_clear;
+    wire [7:0] grant_twice = {grant_rotated, grant_rotated};
     wire [1:0] grant_index = turn + {grant_rotated[3] | grant_rotated[2], grant_rotated[3] | grant_rotated[1]};
 
     assign grant = grant_twice[{1'b0, turn_back} +: 4];
@@ -565,10 +639,18 @@ module event_intake #(
         issue_distance <= ({2{send_take}} & distance[1:0]) | ({2{ack_take}} & distance[3:2]) | ({2{cont_take}} & distance[5:4]) | ({2{fire_take}} & distance[7:6]);
     end
 
-    function [4:0] bucket_of;
+    function [5:0] bucket_of;
         input [9:0] qp;
         begin
-            bucket_of = qp[4:0] ^ qp[9:5];
+            bucket_of = qp[5:0] ^ {2'b00, qp[9:6]};
+        end
+    endfunction
+
+    // slot above, the top slot itself
+    function integer above;
+        input integer index;
+        begin
+            above = (index + 1 < SEND_SLOTS) ? index + 1 : index;
         end
     endfunction
 

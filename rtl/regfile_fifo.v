@@ -8,6 +8,8 @@ module regfile_fifo #(
     input pop,
     output reg head_valid,
     output reg [WIDTH-1:0] head_data,
+    output next_valid,
+    output [WIDTH-1:0] next_data,
     output store_write,
     output reg [5:0] store_write_address,
     output store_read,
@@ -39,6 +41,9 @@ module regfile_fifo #(
     wire spare_taken = head_free & spare_ready;
     wire [2:0] held = {2'b00, head_valid} + {1'b0, spare_count} + {2'b00, read_pending};
 
+    // word behind the head, from the spares
+    assign next_valid = spare_ready;
+    assign next_data = spare_data;
     assign store_write = push & ~bypass;
     assign store_read = ~store_empty & (held <= 3'd2);
 

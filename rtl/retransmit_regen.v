@@ -247,6 +247,8 @@ module retransmit_regen #(
         .pop(rtx_pop),
         .head_valid(rtx_valid),
         .head_data(rtx_data),
+        .next_valid(),
+        .next_data(),
         .store_write(rtx_store_write),
         .store_write_address(rtx_store_write_address),
         .store_read(rtx_store_read),

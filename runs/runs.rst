@@ -320,3 +320,23 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`cts-6`
+   * - rate-2 (0ee1b27 and the intake change)
+     - intake change for the event rate, 1,000 permille and 12 of 12 bench
+       runs; synthesis and placement only
+     - -140.9 at placement (margin 120)
+     - -24,020.4 at placement
+     - not judged
+     - not run
+     - not run
+     - 7,737 at floorplan, macros excluded; 32.1% SLVT after placement
+     - :doc:`rate-2`
+   * - rate-2, registered order wait
+     - the intake change with the order wait from registers, 1,000
+       permille and 12 of 12 bench runs; synthesis and placement only
+     - +121.8 at placement (margin 120)
+     - 0.0 at placement
+     - not judged
+     - not run
+     - not run
+     - 7,802 at floorplan, macros excluded; 25.2% SLVT after placement
+     - :doc:`rate-2`
