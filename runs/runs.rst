@@ -340,3 +340,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - 7,802 at floorplan, macros excluded; 25.2% SLVT after placement
      - :doc:`rate-2`
+   * - rcfit-2
+     - a via stack for each sink in the global-route estimate, offline on
+       signoff-5's and signoff-3's databases, and one global-route stage
+       repaired on it
+     - 10.6 estimated against 9.0 extracted with the term (38.9 without)
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`rcfit-2`
