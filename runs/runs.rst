@@ -303,6 +303,9 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
    * - mutants-2
      - proof of the window invariant on the execute-stage update
        (``sack_window``, sby, W = 128 and 64), with failing controls
+   * - scoreboard-2
+     - bench scoreboard that branches forward, judged on the unchanged
+       design and on the intake change of rate-1 (bench only)
      - not timed
      - not timed
      - not timed
@@ -351,3 +354,4 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-2`
+     - :doc:`scoreboard-2`

@@ -5,8 +5,11 @@ package telde_rtx_scoreboard_pkg;
   import telde_rtx_model_pkg::*;
 
   localparam int REORDER_CYCLES = 3;
-  localparam int WORLD_LIMIT = 1024;
+  localparam int WORLD_LIMIT = 65536;
+  localparam int HOLD_CYCLES = 16;
+  localparam int ARM_JOIN_CYCLES = 32;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam longint LONG_AGO = -64'sd1;
 
   typedef struct packed {
     logic from_ack;
@@ -14,120 +17,135 @@ package telde_rtx_scoreboard_pkg;
     logic [31:0] cycle;
   } input_event_t;
 
-  // steps of a world, kept so that a timer event can be placed among them afterwards
-  typedef enum {STEP_INPUT, STEP_PENDING, STEP_TIMER, STEP_TAKE} step_kind_t;
-
-  typedef struct {
-    step_kind_t kind;
-    input_event_t event_item;
-    logic [9:0] qp;
-    logic [3:0] retry_limit;
-    int stream;
-    logic [63:0] value;
-    longint cycle;
-  } step_t;
-
-  // one order of events that the outputs seen so far allow
+  // one processing order of a QP's events that the outputs seen so far allow
   class qp_world;
     static longint timer_lower_cycles = NEVER;
-    static int history_limit = 48;
 
     qp_context_t qp_context;
+    input_event_t sends[$];
+    input_event_t acks[$];
     continuation_t pending[$];
-    input_event_t inputs[$];
     logic [25:0] grants[$];
     logic [31:0] completions[$];
     logic [63:0] retransmits[$];
-    // cycles of the last two armings, whose deadlines may both still expire
-    longint armed_at;
-    longint armed_before;
     int timeouts;
-    // the world as it was when a timer event first became possible, and the steps taken since
-    qp_world start;
-    step_t history[$];
+
+    // Lower bounds of the cycles in which the latest step and the two armings whose deadlines may still fire were
+    // processed. A world takes each step in the first cycle that allows it, which is never after the engine
+    // processed it.
+    longint processed;
+    longint armed_older;
+    longint armed_newer;
+    // outputs still owed on each stream that were formed no later than each arming
+    int owed_at_older[3];
+    int owed_at_newer[3];
+
+    // set membership
+    string shape;
+    qp_world sibling;
+    bit dropped;
 
     function qp_world copy();
       qp_world twin;
       twin = new;
       twin.qp_context = qp_context;
+      twin.sends = sends;
+      twin.acks = acks;
       twin.pending = pending;
-      twin.inputs = inputs;
       twin.grants = grants;
       twin.completions = completions;
       twin.retransmits = retransmits;
-      twin.armed_at = armed_at;
-      twin.armed_before = armed_before;
       twin.timeouts = timeouts;
-      twin.start = start;
-      twin.history = history;
+      twin.processed = processed;
+      twin.armed_older = armed_older;
+      twin.armed_newer = armed_newer;
+      twin.owed_at_older = owed_at_older;
+      twin.owed_at_newer = owed_at_newer;
       return twin;
     endfunction
 
-    // the arming cycles and the history are left out, and merge() keeps the earliest of equal worlds
-    function string signature();
-      string text;
-      text = $sformatf("%h|%0d|", qp_context, timeouts);
-      foreach (pending[i]) text = {text, $sformatf("p%h", pending[i])};
-      foreach (inputs[i]) text = {text, $sformatf("i%h", inputs[i])};
-      foreach (grants[i]) text = {text, $sformatf("g%h", grants[i])};
-      foreach (completions[i]) text = {text, $sformatf("c%h", completions[i])};
-      foreach (retransmits[i]) text = {text, $sformatf("r%h", retransmits[i])};
-      return text;
+    // Every world of a QP holds the same inputs, so the count left on each source names the ones not yet processed.
+    function void describe();
+      shape = $sformatf("%h|%0d|%0d|%0d|%0d.%0d.%0d|%0d.%0d.%0d|", qp_context, timeouts, sends.size(), acks.size(),
+                        owed_at_older[0], owed_at_older[1], owed_at_older[2], owed_at_newer[0], owed_at_newer[1],
+                        owed_at_newer[2]);
+      foreach (pending[i]) shape = {shape, $sformatf("p%h", pending[i])};
+      foreach (grants[i]) shape = {shape, $sformatf("g%h", grants[i])};
+      foreach (completions[i]) shape = {shape, $sformatf("c%h", completions[i])};
+      foreach (retransmits[i]) shape = {shape, $sformatf("r%h", retransmits[i])};
+    endfunction
+
+    // Only lower bounds depend on the cycles, so a world of the same shape with none of them later allows
+    // everything that this one allows.
+    function bit covers(qp_world other);
+      return processed <= other.processed && armed_older <= other.armed_older && armed_newer <= other.armed_newer;
     endfunction
 
     function bit settled();
-      return pending.size() == 0 && inputs.size() == 0 && grants.size() == 0 && completions.size() == 0 &&
-          retransmits.size() == 0;
+      return sends.size() == 0 && acks.size() == 0 && pending.size() == 0 && grants.size() == 0 &&
+          completions.size() == 0 && retransmits.size() == 0;
     endfunction
 
-    function bit timer_due(longint cycle);
-      return cycle - armed_at >= timer_lower_cycles || cycle - armed_before >= timer_lower_cycles;
+    function int unprocessed();
+      return sends.size() + acks.size() + pending.size();
     endfunction
 
-    // History is kept while a deadline is set, at most history_limit steps of it.
-    function void note(step_t step);
-      qp_world moved;
-      if (armed_at == NEVER && armed_before == NEVER) begin
-        start = null;
-        history.delete();
-        return;
+    function longint due(longint armed);
+      return armed == NEVER ? NEVER : armed + timer_lower_cycles;
+    endfunction
+
+    // steps
+
+    // A send and an ACK event handshaken more than REORDER_CYCLES apart keep their order.
+    function bit send_allowed();
+      return sends.size() != 0 && (acks.size() == 0 || longint'(acks[0].cycle) + REORDER_CYCLES >= longint'(sends[0].cycle));
+    endfunction
+
+    function bit ack_allowed();
+      return acks.size() != 0 && (sends.size() == 0 || longint'(sends[0].cycle) + REORDER_CYCLES >= longint'(acks[0].cycle));
+    endfunction
+
+    // An arming sets the arm bit, which the scan turns into the deadline at its next visit of the row. An arming
+    // within ARM_JOIN_CYCLES of the newer one joins its arm bit, and the older deadline stays. A later arming
+    // drops the older deadline, as if the scan had seen the newer arming by then, because keeping it for a whole
+    // sweep multiplies the worlds past the limit.
+    function void arm();
+      if ((armed_older == NEVER || processed - armed_newer > ARM_JOIN_CYCLES) && armed_newer != NEVER &&
+          armed_newer != processed) begin
+        armed_older = armed_newer;
+        owed_at_older = owed_at_newer;
       end
-      if (start == null) begin
-        start = copy();
-        start.start = null;
-        start.history.delete();
-      end
-      history.push_back(step);
-      if (history.size() > history_limit) begin
-        moved = start.copy();
-        void'(moved.perform(history.pop_front()));
-        moved.start = null;
-        moved.history.delete();
-        start = moved;
-      end
+      armed_newer = processed;
+      owed_at_newer = '{grants.size(), completions.size(), retransmits.size()};
     endfunction
 
-    function bit perform(step_t step);
-      case (step.kind)
-        STEP_INPUT: apply_input(step.event_item);
-        STEP_PENDING: apply_pending(step.qp, step.cycle);
-        STEP_TIMER: apply_timer_event(step.qp, step.retry_limit, step.cycle);
-        default: return take(step.stream, step.value, step.cycle);
-      endcase
-      return 1;
+    // A port that has shown nothing for a while owes nothing formed before bound, so the step that formed the
+    // first output owed on it, every later step and the armings they made come no earlier than bound.
+    function bit hold_back(int stream, longint bound);
+      bit moved;
+      if (!waiting(stream)) return 0;
+      moved = 0;
+      if (processed < bound) begin
+        processed = bound;
+        moved = 1;
+      end
+      if (armed_older != NEVER && owed_at_older[stream] != 0 && armed_older < bound) begin
+        armed_older = bound;
+        moved = 1;
+      end
+      if (armed_newer != NEVER && owed_at_newer[stream] != 0 && armed_newer < bound) begin
+        armed_newer = bound;
+        moved = 1;
+      end
+      return moved;
     endfunction
 
-    // An arming leaves the previous deadline in place until the scan next visits its row, so that one may still
-    // expire. A timer event uses up the older deadline.
-    function void record(event_result_t result, longint cycle, bit timer = 0);
+    function void record(event_result_t result);
       if (result.grant_valid) grants.push_back({result.grant[1:0], result.grant[51:28]});
       if (result.cpl_valid) completions.push_back(result.cpl);
       if (result.rtx_valid) retransmits.push_back(result.rtx);
       if (result.continuation.valid) pending.push_back(result.continuation);
-      if (result.armed) begin
-        armed_before = armed_at;
-        armed_at = cycle;
-      end else if (timer) armed_before = NEVER;
+      if (result.armed) arm();
       if (result.timeout) timeouts++;
       drop_stale_fatal();
     endfunction
@@ -141,130 +159,81 @@ package telde_rtx_scoreboard_pkg;
       for (int i = pending.size() - 1; i >= 0; i--) if (pending[i].fatal && i != newest) pending.delete(i);
     endfunction
 
-    function void apply_input(input_event_t event_item);
+    function void apply_input(input_event_t event_item, longint cycle);
       event_result_t result;
-      note('{kind: STEP_INPUT, event_item: event_item, qp: event_item.word[11:2], retry_limit: 0, stream: 0, value: 0,
-             cycle: longint'(event_item.cycle)});
+      processed = cycle;
       if (event_item.from_ack) apply_ack(qp_context, event_item.word, result);
       else apply_send(qp_context, event_item.word[63:0], result);
-      record(result, event_item.cycle);
+      record(result);
     endfunction
 
     function void apply_pending(logic [9:0] qp, longint cycle);
       event_result_t result;
       continuation_t continuation;
-      note('{kind: STEP_PENDING, event_item: '0, qp: qp, retry_limit: 0, stream: 0, value: 0, cycle: cycle});
+      processed = cycle;
       continuation = pending.pop_front();
       apply_continuation(qp_context, qp, continuation, result);
-      record(result, cycle);
+      record(result);
     endfunction
 
-    function void apply_timer_event(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
+    // The newer deadline fires only once the scan has replaced the older one with it.
+    function void apply_timer_event(bit newer, logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
       event_result_t result;
-      note('{kind: STEP_TIMER, event_item: '0, qp: qp, retry_limit: retry_limit, stream: 0, value: 0, cycle: cycle});
+      processed = cycle;
+      armed_older = NEVER;
+      owed_at_older = '{0, 0, 0};
+      if (newer) begin
+        armed_newer = NEVER;
+        owed_at_newer = '{0, 0, 0};
+      end
       apply_timer(qp_context, qp, retry_limit, result);
-      record(result, cycle, 1);
+      record(result);
     endfunction
 
-    // A timer event, and one before it that finds progress and only re-arms, until one resends or completes
-    // something. The caller has checked that the timeout allows it.
-    function bit timer_with_output(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
-      int outputs;
-      outputs = completions.size() + retransmits.size();
-      for (int count = 0; count < 2; count++) begin
-        apply_timer_event(qp, retry_limit, cycle);
-        if (completions.size() + retransmits.size() != outputs) return 1;
+    // Each step that may come next, as a new world. Steps that were possible by cycle since are left out, because
+    // the set already holds their worlds.
+    function void successors(logic [9:0] qp, logic [3:0] retry_limit, longint cycle, longint since, ref qp_world out[$]);
+      qp_world next;
+      if (send_allowed() && longint'(sends[0].cycle) < cycle && longint'(sends[0].cycle) >= since) begin
+        next = copy();
+        next.apply_input(next.sends.pop_front(), cycle);
+        out.push_back(next);
       end
-      return 0;
-    endfunction
-
-    // A copy with count pending continuations run, or null when fewer are pending.
-    function qp_world drained(logic [9:0] qp, int count, longint cycle);
-      qp_world walker;
-      walker = copy();
-      for (int i = 0; i < count; i++) begin
-        if (walker.pending.size() == 0) return null;
-        walker.apply_pending(qp, cycle);
+      if (ack_allowed() && longint'(acks[0].cycle) < cycle && longint'(acks[0].cycle) >= since) begin
+        next = copy();
+        next.apply_input(next.acks.pop_front(), cycle);
+        out.push_back(next);
       end
-      return walker;
-    endfunction
-
-    // One recorded step, in place. A recorded continuation with none left is skipped, and an output taken where
-    // nothing is waiting on its stream first runs the pending continuations, as explain() does.
-    function bit follow(step_t step, logic [9:0] qp);
-      if (step.kind == STEP_PENDING && pending.size() == 0) return 1;
-      if (step.kind == STEP_TAKE) while (pending.size() != 0 && !waiting(step.stream)) apply_pending(qp, step.cycle);
-      return perform(step);
-    endfunction
-
-    // The same steps from the start, with a timer event placed before step position and any number of the
-    // continuations then pending run right after it. The others run where the recorded steps or a later output
-    // place them. Interleaved also lets pending continuations run just before the timer event and before each later
-    // input, because the timer's own chain may run among the chains that the recorded steps place. It costs far
-    // more, so it is tried only when no plain replay explains the output. The event may have been processed before
-    // inputs that were accepted before its deadline, so the timeout is judged at the cycle of the output that it
-    // explains.
-    function void replay(int position, bit interleaved, logic [9:0] qp, logic [3:0] retry_limit, longint cycle,
-                         ref qp_world out[$]);
-      qp_world walkers[$];
-      walkers.push_back(start.copy());
-      foreach (history[i]) begin
-        qp_world stepped[$];
-        foreach (walkers[w]) begin
-          if (i == position) begin
-            if (!walkers[w].timer_due(cycle)) continue;
-            for (int ahead = 0; ; ahead++) begin
-              qp_world early;
-              early = walkers[w].drained(qp, ahead, history[i].cycle);
-              if (early == null || (ahead > 0 && !interleaved)) break;
-              if (!early.timer_with_output(qp, retry_limit, history[i].cycle)) continue;
-              for (int behind = 0; ; behind++) begin
-                qp_world late;
-                late = early.drained(qp, behind, history[i].cycle);
-                if (late == null) break;
-                if (late.follow(history[i], qp)) stepped.push_back(late);
-              end
-            end
-          end else if (interleaved && i > position && history[i].kind == STEP_INPUT) begin
-            for (int ahead = 0; ; ahead++) begin
-              qp_world early;
-              early = walkers[w].drained(qp, ahead, history[i].cycle);
-              if (early == null) break;
-              if (early.follow(history[i], qp)) stepped.push_back(early);
-            end
-          end else if (walkers[w].follow(history[i], qp)) stepped.push_back(walkers[w]);
-        end
-        if (interleaved) merge_list(stepped);
-        walkers = stepped;
-        if (walkers.size() == 0 || walkers.size() > WORLD_LIMIT) return;
+      if (pending.size() != 0 && since == LONG_AGO) begin
+        next = copy();
+        next.apply_pending(qp, cycle);
+        out.push_back(next);
       end
-      foreach (walkers[w]) begin
-        walkers[w].inputs = inputs;
-        out.push_back(walkers[w]);
+      if (due(armed_older) <= cycle && due(armed_older) > since) begin
+        next = copy();
+        next.apply_timer_event(0, qp, retry_limit, cycle);
+        out.push_back(next);
+      end
+      if (due(armed_newer) <= cycle && due(armed_newer) > since) begin
+        next = copy();
+        next.apply_timer_event(1, qp, retry_limit, cycle);
+        out.push_back(next);
       end
     endfunction
 
-    // Worlds of equal state are kept once, with the earliest arming cycles of the group. The world armed earliest
-    // stands for the group, so that its history, which later replays walk, agrees with the cycle kept.
-    static function void merge_list(ref qp_world list[$]);
-      qp_world kept[$];
-      int seen[string];
-      if (list.size() < 2) return;
-      foreach (list[i]) begin
-        string key;
-        key = list[i].signature();
-        if (!seen.exists(key)) begin
-          seen[key] = kept.size();
-          kept.push_back(list[i]);
-        end else begin
-          longint armed_before;
-          armed_before = kept[seen[key]].armed_before;
-          if (list[i].armed_at < kept[seen[key]].armed_at) kept[seen[key]] = list[i];
-          if (armed_before < kept[seen[key]].armed_before) kept[seen[key]].armed_before = armed_before;
-        end
-      end
-      list = kept;
+    // the first cycle after cycle in which a step that is not yet possible becomes possible
+    function longint wake(longint cycle);
+      longint soonest;
+      soonest = NEVER;
+      if (sends.size() != 0 && longint'(sends[0].cycle) >= cycle) soonest = longint'(sends[0].cycle) + 1;
+      if (acks.size() != 0 && longint'(acks[0].cycle) >= cycle && longint'(acks[0].cycle) + 1 < soonest)
+        soonest = longint'(acks[0].cycle) + 1;
+      if (due(armed_older) > cycle && due(armed_older) < soonest) soonest = due(armed_older);
+      if (due(armed_newer) > cycle && due(armed_newer) < soonest) soonest = due(armed_newer);
+      return soonest;
     endfunction
+
+    // outputs
 
     function bit waiting(int stream);
       case (stream)
@@ -274,38 +243,77 @@ package telde_rtx_scoreboard_pkg;
       endcase
     endfunction
 
-    function bit take(int stream, logic [63:0] value, longint cycle);
-      bit matched;
+    function bit owes_first(int stream, logic [63:0] value);
       case (stream)
-        0: matched = grants.size() != 0 && grants[0] == value[25:0];
-        1: matched = completions.size() != 0 && completions[0] == value[31:0];
-        default: matched = retransmits.size() != 0 && retransmits[0] == value;
+        0: return grants.size() != 0 && grants[0] == value[25:0];
+        1: return completions.size() != 0 && completions[0] == value[31:0];
+        default: return retransmits.size() != 0 && retransmits[0] == value;
       endcase
-      if (!matched) return 0;
-      note('{kind: STEP_TAKE, event_item: '0, qp: 0, retry_limit: 0, stream: stream, value: value, cycle: cycle});
+    endfunction
+
+    function bit take(int stream, logic [63:0] value);
+      if (!owes_first(stream, value)) return 0;
       case (stream)
         0: void'(grants.pop_front());
         1: void'(completions.pop_front());
         default: void'(retransmits.pop_front());
       endcase
+      if (owed_at_older[stream] != 0) owed_at_older[stream]--;
+      if (owed_at_newer[stream] != 0) owed_at_newer[stream]--;
       return 1;
+    endfunction
+  endclass
+
+  // The worlds of one QP, each shape kept once unless its cycles differ and neither covers the other.
+  class world_set;
+    qp_world items[$];
+    qp_world first[string];
+    int live;
+
+    function bit add(qp_world world);
+      if (first.exists(world.shape)) begin
+        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
+          if (!other.dropped && other.covers(world)) return 0;
+        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
+          if (!other.dropped && world.covers(other)) begin
+            other.dropped = 1;
+            live--;
+          end
+        world.sibling = first[world.shape];
+      end else world.sibling = null;
+      world.dropped = 0;
+      first[world.shape] = world;
+      items.push_back(world);
+      live++;
+      return 1;
+    endfunction
+
+    function void collect(ref qp_world out[$]);
+      out.delete();
+      foreach (items[i]) if (!items[i].dropped) out.push_back(items[i]);
     endfunction
   endclass
 
   class telde_rtx_scoreboard;
     qp_world worlds[QP_COUNT][$];
-    bit active[QP_COUNT];
+    // the set of each QP holds every step possible up to cycle expanded, and nothing new is possible before wake
+    longint expanded[QP_COUNT];
+    longint wake[QP_COUNT];
     // a QP is no longer checked after its first mismatch, so one fault is reported once
     bit abandoned[QP_COUNT];
+    // ACK events are processed in handshake order over all QPs, so once one is processed in every world of its QP,
+    // every earlier one is processed too
+    longint ack_cycles[QP_COUNT][$];
+    longint ack_known;
     logic [63:0] sends[$];
     longint send_cycles[$];
     int errors;
     string last_error;
+    int peak_worlds;
 
     // bench-side view of the configuration, for timer events
     logic [3:0] retry_limit;
     longint timer_lower_cycles;
-    bit timers_possible;
 
     // observed totals, compared with the status counters
     int grants_granted;
@@ -323,20 +331,27 @@ package telde_rtx_scoreboard_pkg;
         qp_world fresh;
         fresh = new;
         fresh.qp_context = '0;
-        fresh.armed_at = NEVER;
-        fresh.armed_before = NEVER;
         fresh.timeouts = 0;
+        fresh.processed = 0;
+        fresh.armed_older = NEVER;
+        fresh.armed_newer = NEVER;
+        fresh.owed_at_older = '{0, 0, 0};
+        fresh.owed_at_newer = '{0, 0, 0};
+        fresh.describe();
         worlds[qp].delete();
         worlds[qp].push_back(fresh);
-        active[qp] = 0;
+        expanded[qp] = LONG_AGO;
+        wake[qp] = NEVER;
         abandoned[qp] = 0;
+        ack_cycles[qp].delete();
       end
+      ack_known = LONG_AGO;
       sends.delete();
       send_cycles.delete();
       retry_limit = CONFIG_RESET.retry_limit;
       timer_lower_cycles = longint'(CONFIG_RESET.timeout - 1) * longint'(CONFIG_RESET.tick_divider + 1);
       qp_world::timer_lower_cycles = timer_lower_cycles;
-      timers_possible = 1;
+      peak_worlds = 1;
       grants_granted = 0;
       grants_rejected = 0;
       ack_events = 0;
@@ -344,11 +359,18 @@ package telde_rtx_scoreboard_pkg;
       completion_count = 0;
     endfunction
 
+    // A shorter timeout can make steps possible that earlier cycles skipped, so every QP is expanded again.
     function void configure(configuration_t configuration);
       retry_limit = configuration.retry_limit;
       timer_lower_cycles = longint'(configuration.timeout) * longint'(configuration.tick_divider + 1) -
           longint'(configuration.tick_divider + 1);
       qp_world::timer_lower_cycles = timer_lower_cycles;
+      for (int qp = 0; qp < QP_COUNT; qp++) again(10'(qp));
+    endfunction
+
+    function void again(logic [9:0] qp);
+      expanded[qp] = LONG_AGO;
+      wake[qp] = 0;
     endfunction
 
     function void report(string text);
@@ -357,114 +379,82 @@ package telde_rtx_scoreboard_pkg;
       $display("BENCH FAIL: %s", text);
     endfunction
 
+    // the world that has processed the most, for stimulus that follows the QP
+    function qp_world leading(logic [9:0] qp);
+      qp_world best;
+      best = worlds[qp][0];
+      foreach (worlds[qp][i]) if (worlds[qp][i].unprocessed() < best.unprocessed()) best = worlds[qp][i];
+      return best;
+    endfunction
+
     function qp_context_t context_of(logic [9:0] qp);
-      return worlds[qp][0].qp_context;
+      return leading(qp).qp_context;
     endfunction
 
     function int world_count(logic [9:0] qp);
       return worlds[qp].size();
     endfunction
 
-    function bit qp_quiet(logic [9:0] qp);
-      foreach (worlds[qp][i]) if (worlds[qp][i].inputs.size() != 0 || worlds[qp][i].pending.size() != 0) return 0;
-      return 1;
-    endfunction
-
     // inputs
 
+    function void add_input(logic [9:0] qp, input_event_t event_item);
+      foreach (worlds[qp][i]) begin
+        if (event_item.from_ack) worlds[qp][i].acks.push_back(event_item);
+        else worlds[qp][i].sends.push_back(event_item);
+        worlds[qp][i].describe();
+      end
+      if (longint'(event_item.cycle) + 1 < wake[qp]) wake[qp] = longint'(event_item.cycle) + 1;
+    endfunction
+
     function void add_send(logic [63:0] word, longint cycle);
-      input_event_t event_item;
-      logic [9:0] qp;
-      qp = word[11:2];
-      event_item = '{from_ack: 1'b0, word: {64'd0, word}, cycle: 32'(cycle)};
-      foreach (worlds[qp][i]) worlds[qp][i].inputs.push_back(event_item);
-      active[qp] = 1;
+      add_input(word[11:2], '{from_ack: 1'b0, word: {64'd0, word}, cycle: 32'(cycle)});
       sends.push_back(word);
       send_cycles.push_back(cycle);
     endfunction
 
     function void add_ack(logic [127:0] word, longint cycle);
-      input_event_t event_item;
-      logic [9:0] qp;
-      qp = word[11:2];
-      event_item = '{from_ack: 1'b1, word: word, cycle: 32'(cycle)};
-      foreach (worlds[qp][i]) worlds[qp][i].inputs.push_back(event_item);
-      active[qp] = 1;
+      add_input(word[11:2], '{from_ack: 1'b1, word: word, cycle: 32'(cycle)});
+      ack_cycles[word[11:2]].push_back(cycle);
       ack_events++;
     endfunction
 
-    function void apply_one(qp_world world, logic [9:0] qp, input_event_t event_item, ref qp_world out[$]);
-      qp_world branch;
-      branch = world.copy();
-      branch.apply_input(event_item);
-      out.push_back(branch);
-    endfunction
-
-    // An event may run before or after every continuation still pending for its QP.
-    function void apply_with_continuations(qp_world world, logic [9:0] qp, input_event_t event_item, ref qp_world out[$]);
-      qp_world walker;
-      apply_one(world, qp, event_item, out);
-      walker = world.copy();
-      while (walker.pending.size() != 0) begin
-        walker.apply_pending(qp, event_item.cycle);
-        apply_one(walker, qp, event_item, out);
-      end
-    endfunction
-
-    // A send and an ACK handshaken within three cycles of each other run in either order.
-    function void resolve(logic [9:0] qp, longint cycle);
+    // Branch every world of a QP on each step that has become possible, and every new world on all its steps,
+    // until nothing new appears.
+    function void expand(logic [9:0] qp, longint cycle);
+      world_set set;
       qp_world work[$];
-      qp_world done[$];
-      work = worlds[qp];
+      set = new;
+      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
+      foreach (worlds[qp][i]) worlds[qp][i].successors(qp, retry_limit, cycle, expanded[qp], work);
       while (work.size() != 0) begin
         qp_world world;
-        input_event_t earliest;
-        int other;
         world = work.pop_front();
-        if (world.inputs.size() == 0 || longint'(world.inputs[0].cycle) + REORDER_CYCLES > cycle) begin
-          done.push_back(world);
-          continue;
+        world.describe();
+        if (!set.add(world)) continue;
+        if (set.live > WORLD_LIMIT) begin
+          report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
+          abandoned[qp] = 1;
+          return;
         end
-        earliest = world.inputs[0];
-        other = -1;
-        for (int i = 1; i < world.inputs.size(); i++)
-          if (world.inputs[i].from_ack != earliest.from_ack) begin
-            if (world.inputs[i].cycle <= earliest.cycle + REORDER_CYCLES) other = i;
-            break;
-          end
-        begin
-          qp_world base_world;
-          base_world = world.copy();
-          void'(base_world.inputs.pop_front());
-          apply_with_continuations(base_world, qp, earliest, work);
-        end
-        if (other >= 0) begin
-          qp_world swapped;
-          input_event_t event_item;
-          swapped = world.copy();
-          event_item = swapped.inputs[other];
-          swapped.inputs.delete(other);
-          apply_with_continuations(swapped, qp, event_item, work);
-        end
-        if (work.size() + done.size() > 4 * WORLD_LIMIT) begin
-          report($sformatf("qp %0d: more than %0d possible event orders at cycle %0d", qp, WORLD_LIMIT, cycle));
-          break;
-        end
+        world.successors(qp, retry_limit, cycle, LONG_AGO, work);
       end
-      worlds[qp] = done;
-      merge(qp);
-      active[qp] = 0;
-      foreach (worlds[qp][i]) if (worlds[qp][i].inputs.size() != 0) active[qp] = 1;
+      set.collect(worlds[qp]);
+      if (worlds[qp].size() > peak_worlds) peak_worlds = worlds[qp].size();
+      expanded[qp] = cycle;
+      settle_wake(qp, cycle);
+    endfunction
+
+    function void settle_wake(logic [9:0] qp, longint cycle);
+      wake[qp] = NEVER;
+      foreach (worlds[qp][i]) begin
+        longint soonest;
+        soonest = worlds[qp][i].wake(cycle);
+        if (soonest < wake[qp]) wake[qp] = soonest;
+      end
     endfunction
 
     function void step(longint cycle);
-      for (int qp = 0; qp < QP_COUNT; qp++) if (active[qp]) resolve(10'(qp), cycle);
-    endfunction
-
-    function void merge(logic [9:0] qp);
-      qp_world::merge_list(worlds[qp]);
-      if (worlds[qp].size() > WORLD_LIMIT)
-        report($sformatf("qp %0d: %0d possible event orders remain", qp, worlds[qp].size()));
+      for (int qp = 0; qp < QP_COUNT; qp++) if (!abandoned[qp] && wake[qp] <= cycle) expand(10'(qp), cycle);
     endfunction
 
     // outputs
@@ -477,71 +467,95 @@ package telde_rtx_scoreboard_pkg;
       endcase
     endfunction
 
-    // A world with nothing left to predict on the stream may run its pending continuations, or a timer event
-    // when the timeout allows one. Returns 1 when the world's own predictions or continuations explain the output.
-    function bit explain(qp_world world, logic [9:0] qp, int stream, logic [63:0] value, longint cycle,
-                         ref qp_world kept[$]);
-      qp_world walker;
-      bit predicted;
-      if (world.waiting(stream)) begin
-        if (!world.take(stream, value, cycle)) return 0;
-        kept.push_back(world);
-        return 1;
-      end
-      walker = world.copy();
-      while (walker.pending.size() != 0 && !walker.waiting(stream)) walker.apply_pending(qp, cycle);
-      predicted = walker.waiting(stream) && walker.take(stream, value, cycle);
-      if (predicted) kept.push_back(walker);
-      if (stream != 0 && timers_possible && world.timer_due(cycle)) begin
-        walker = world.copy();
-        if (walker.timer_with_output(qp, retry_limit, cycle) && walker.waiting(stream) && walker.take(stream, value, cycle))
-          kept.push_back(walker);
-      end
-      return predicted;
-    endfunction
-
-    function void replay_all(qp_world world, bit interleaved, logic [9:0] qp, int stream, logic [63:0] value,
-                             longint cycle, ref qp_world kept[$]);
-      foreach (world.history[position]) begin
-        qp_world replayed[$];
-        world.replay(position, interleaved, qp, retry_limit, cycle, replayed);
-        foreach (replayed[r]) void'(explain(replayed[r], qp, stream, value, cycle, kept));
-      end
-    endfunction
-
-    // Explain one output of a QP. Unless the world predicted it, a timer event is also tried at each step that the
-    // world has taken since one became possible, because the engine may have run it before inputs that the bench
-    // saw earlier. This holds when a timer event now explains the output too: run before a send, a timer event's
-    // run is clipped to a WR that was the last one then, and it posts no continuation. Another world explaining the
-    // output does not rule this one out.
+    // Every world already holds each step that may have come before the output, so a world either owes this
+    // output next on its stream or is dropped.
     function void observe(logic [9:0] qp, int stream, logic [63:0] value, longint cycle, string seen);
-      qp_world kept[$];
+      world_set set;
       if (abandoned[qp]) return;
-      foreach (worlds[qp][i]) begin
-        int explained;
-        bit predicted;
-        explained = kept.size();
-        predicted = explain(worlds[qp][i], qp, stream, value, cycle, kept);
-        if (!predicted && stream != 0 && timers_possible && worlds[qp][i].start != null)
-          replay_all(worlds[qp][i], 0, qp, stream, value, cycle, kept);
-
-        // replays repeat one another, so equal worlds are merged before the next world adds more
-        if (kept.size() > explained + 1) qp_world::merge_list(kept);
-      end
-      if (kept.size() == 0 && stream != 0 && timers_possible)
-        foreach (worlds[qp][i]) if (worlds[qp][i].start != null) replay_all(worlds[qp][i], 1, qp, stream, value, cycle, kept);
-      if (kept.size() == 0) begin
+      set = new;
+      foreach (worlds[qp][i])
+        if (worlds[qp][i].take(stream, value)) begin
+          worlds[qp][i].describe();
+          void'(set.add(worlds[qp][i]));
+        end
+      if (set.live == 0) begin
         string text;
+        qp_world world;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
         foreach (worlds[qp][i])
           if (i < 4) text = {text, $sformatf(" [order %0d: %s, qp_context %s]", i, expectation(worlds[qp][i], stream),
                                               context_text(worlds[qp][i].qp_context))};
-        report(text);
+        report({text, $sformatf(" (%0d orders)", worlds[qp].size())});
         abandoned[qp] = 1;
         return;
       end
-      worlds[qp] = kept;
-      merge(qp);
+      set.collect(worlds[qp]);
+      if (learn(qp)) keep_ack_order(cycle);
+    endfunction
+
+    // Returns 1 when an ACK event of the QP is newly known to be processed.
+    function bit learn(logic [9:0] qp);
+      int most;
+      bit raised;
+      most = 0;
+      foreach (worlds[qp][i]) if (worlds[qp][i].acks.size() > most) most = worlds[qp][i].acks.size();
+      raised = 0;
+      while (ack_cycles[qp].size() > most) begin
+        longint handshake;
+        handshake = ack_cycles[qp].pop_front();
+        if (handshake > ack_known) begin
+          ack_known = handshake;
+          raised = 1;
+        end
+      end
+      return raised;
+    endfunction
+
+    function void keep_ack_order(longint cycle);
+      bit raised;
+      raised = 1;
+      while (raised) begin
+        raised = 0;
+        for (int qp = 0; qp < QP_COUNT; qp++) begin
+          qp_world kept[$];
+          bit late;
+          if (abandoned[qp] || ack_cycles[qp].size() == 0 || longint'(ack_cycles[qp][0]) > ack_known) continue;
+          late = 0;
+          foreach (worlds[qp][i])
+            if (worlds[qp][i].acks.size() != 0 && longint'(worlds[qp][i].acks[0].cycle) <= ack_known) late = 1;
+            else kept.push_back(worlds[qp][i]);
+          if (!late) continue;
+          if (kept.size() == 0) begin
+            report($sformatf("cycle %0d qp %0d: an ACK event handshaken at cycle %0d is not processed although a later one is",
+                             cycle, qp, worlds[qp][0].acks[0].cycle));
+            abandoned[qp] = 1;
+            continue;
+          end
+          worlds[qp] = kept;
+          if (learn(10'(qp))) raised = 1;
+        end
+      end
+    endfunction
+
+    // An output held at its port is already formed and is the next of its stream, so only worlds that owe it next
+    // remain. A mismatch is left to observe(), which reports it once the output is taken.
+    function void present(logic [9:0] qp, int stream, logic [63:0] value);
+      qp_world kept[$];
+      if (abandoned[qp] || worlds[qp].size() < 2) return;
+      foreach (worlds[qp][i]) if (worlds[qp][i].owes_first(stream, value)) kept.push_back(worlds[qp][i]);
+      if (kept.size() != 0 && kept.size() != worlds[qp].size()) worlds[qp] = kept;
+    endfunction
+
+    function void present_grant(logic [63:0] word);
+      present(word[11:2], 0, {38'd0, word[1:0], word[51:28]});
+    endfunction
+
+    function void present_completion(logic [31:0] word);
+      present(word[9:0], 1, {32'd0, word});
+    endfunction
+
+    function void present_retransmit(logic [63:0] word);
+      present(word[9:0], 2, word);
     endfunction
 
     function void observe_grant(logic [63:0] word, longint cycle);
@@ -577,54 +591,62 @@ package telde_rtx_scoreboard_pkg;
       observe(word[9:0], 2, word, cycle, rtx_text(word));
     endfunction
 
-    // A send without its grant, or a QP of which every order still owes an output. The engine can be that late
-    // after its ports have been idle for a while, because the ACK FIFO may still hold events that give no output.
+    // An output leaves its port at most HOLD_CYCLES after its event issues when the port has been empty, because
+    // no stage after issue stalls and the output queues are passed while empty.
+    function void port_idle(int stream, longint cycle);
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        bit moved;
+        if (abandoned[qp]) continue;
+        moved = 0;
+        foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
+        if (moved) regroup(10'(qp), cycle);
+      end
+    endfunction
+
+    function void regroup(logic [9:0] qp, longint cycle);
+      world_set set;
+      set = new;
+      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
+      set.collect(worlds[qp]);
+      settle_wake(qp, cycle);
+    endfunction
+
+    // A send without its grant, or a QP of which no world has processed everything with every output seen. The
+    // engine can be that late after its ports have been idle for a while, because the ACK FIFO may still hold
+    // events that give no output.
     function bit outputs_due();
       if (sends.size() != 0) return 1;
       for (int qp = 0; qp < QP_COUNT; qp++) begin
         bit settled;
         if (abandoned[qp]) continue;
         settled = 0;
-        foreach (worlds[qp][i]) begin
-          qp_world walker;
-          if (worlds[qp][i].inputs.size() != 0) continue;
-          walker = worlds[qp][i];
-          if (walker.pending.size() != 0) begin
-            walker = walker.copy();
-            while (walker.pending.size() != 0) walker.apply_pending(10'(qp), 0);
-          end
-          if (walker.settled()) begin
-            settled = 1;
-            break;
-          end
-        end
+        foreach (worlds[qp][i]) if (worlds[qp][i].settled()) settled = 1;
         if (!settled) return 1;
       end
       return 0;
     endfunction
 
-    // Once every port is idle, pending continuations must have run and every prediction must have been seen.
+    // Once every port is idle, every input and continuation must have been processed and every output seen. A
+    // deadline may still fire later, so the QP is then expanded again from its remaining worlds.
     function void final_check(longint cycle);
+      step(cycle);
       for (int qp = 0; qp < QP_COUNT; qp++) begin
         qp_world kept[$];
         if (abandoned[qp] || (worlds[qp].size() == 1 && worlds[qp][0].settled())) continue;
-        resolve(10'(qp), cycle + 1000);
-        foreach (worlds[qp][i]) begin
-          qp_world walker;
-          walker = worlds[qp][i].copy();
-          while (walker.pending.size() != 0) walker.apply_pending(10'(qp), cycle);
-          if (walker.settled()) kept.push_back(walker);
-        end
+        foreach (worlds[qp][i]) if (worlds[qp][i].settled()) kept.push_back(worlds[qp][i]);
         if (kept.size() == 0) begin
           qp_world world;
-          world = worlds[qp][0];
-          report($sformatf("cycle %0d qp %0d: outputs never seen: grant %s, %s, %s (%0d orders)", cycle, qp,
-                           expectation(world, 0), expectation(world, 1), expectation(world, 2), worlds[qp].size()));
+          world = leading(10'(qp));
+          report($sformatf("cycle %0d qp %0d: outputs never seen: grant %s, %s, %s, %0d events unprocessed (%0d orders)",
+                           cycle, qp, expectation(world, 0), expectation(world, 1), expectation(world, 2),
+                           world.unprocessed(), worlds[qp].size()));
+          abandoned[qp] = 1;
           continue;
         end
         worlds[qp] = kept;
-        merge(10'(qp));
+        again(10'(qp));
       end
+      for (int qp = 0; qp < QP_COUNT; qp++) if (!abandoned[qp]) void'(learn(10'(qp)));
       if (sends.size() != 0) report($sformatf("cycle %0d: %0d send requests without a grant, first %s", cycle, sends.size(),
                                               send_text(sends[0])));
     endfunction

@@ -12,7 +12,8 @@ module telde_rtx_tb;
   localparam int SCAN_SWEEP = 128;
   localparam real RESET_MINIMUM_NS = 40.0;
   localparam int MARKER_QP = 1003;
-  localparam int CALM_ORDERS = 8;
+  localparam int CALM_ORDERS = 32;
+  localparam int QUIET_EDGES = 4;
 
   // traffic generators
   localparam int MODE_RANDOM = 1;
@@ -186,6 +187,9 @@ module telde_rtx_tb;
   longint grant_seen;
   longint idle_cycles;
   longint cpl_watch_count;
+  int grant_quiet;
+  int cpl_quiet;
+  int rtx_quiet;
   longint marker_grant_edge;
   longint marker_rtx_edge;
   // 1 while a source is to end its stream with a marker, 2 once it has
@@ -303,7 +307,25 @@ module telde_rtx_tb;
         check_explicit_retransmit(held_rtx_data);
         rtx_seen++;
       end
+
+      // outputs held at a port are known before they are taken
+      if (held_grant_valid && !held_grant_ready) board.present_grant(held_grant_data);
+      if (held_cpl_valid && !held_cpl_ready) board.present_completion(held_cpl_data);
+      if (held_rtx_valid && !held_rtx_ready) board.present_retransmit(held_rtx_data);
+
+      // empty output ports bound how late the events behind owed outputs can be
+      grant_quiet = held_grant_valid ? 0 : grant_quiet + 1;
+      cpl_quiet = held_cpl_valid ? 0 : cpl_quiet + 1;
+      rtx_quiet = held_rtx_valid ? 0 : rtx_quiet + 1;
+      if (edge_count % QUIET_EDGES == 0) begin
+        if (grant_quiet >= QUIET_EDGES) board.port_idle(0, edge_count);
+        if (cpl_quiet >= QUIET_EDGES) board.port_idle(1, edge_count);
+        if (rtx_quiet >= QUIET_EDGES) board.port_idle(2, edge_count);
+      end
     end else begin
+      grant_quiet = 0;
+      cpl_quiet = 0;
+      rtx_quiet = 0;
       send_presenting = 0;
       ack_presenting = 0;
     end
@@ -915,6 +937,7 @@ module telde_rtx_tb;
   task automatic finish_run();
     $display("%s: %0d cycles, %0d sends, %0d ACK events, %0d grants, %0d completions, %0d retransmit commands", run_name,
              edge_count, send_handshakes, ack_handshakes, grant_seen, cpl_seen, rtx_seen);
+    $display("scoreboard: at most %0d possible processing orders of one QP", board.peak_worlds);
     if (failures != 0 || board.errors != 0) $display("BENCH FAIL: %0d failures in %s", failures + board.errors, run_name);
     else $display("BENCH PASS");
     $finish;
