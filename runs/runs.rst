@@ -303,6 +303,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
    * - mutants-2
      - proof of the window invariant on the execute-stage update
        (``sack_window``, sby, W = 128 and 64), with failing controls
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`mutants-2`
    * - scoreboard-2
      - bench scoreboard that branches forward, judged on the unchanged
        design and on the intake change of rate-1 (bench only)
@@ -312,7 +319,7 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not run
      - not run
-     - :doc:`mutants-2`
+     - :doc:`scoreboard-2`
    * - cts-6
      - node flattening, node cells and tap size on signoff-5's placement,
        trees to balancing, and one tree stage and global route
