@@ -310,6 +310,16 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not run
      - :doc:`mutants-2`
+   * - scoreboard-1
+     - bench scoreboard replays with interleaved continuations, traced on
+       random seeds 28, 32, 36 and 41 (bench only)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`scoreboard-1`
    * - scoreboard-2
      - bench scoreboard that branches forward, judged on the unchanged
        design and on the intake change of rate-1 (bench only)
