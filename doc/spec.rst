@@ -1116,3 +1116,10 @@ from a run report, a review or a failing test, and is listed here with it.
      - Placement of run rate-2: -140.9 ps against the 120 ps margin, with
        the intake's worst path at -77.7 ps over 32 levels from
        ``send_slot_fresh`` through the table read into the arbitration.
+   * - The flag that no order-table entry is pending masks the pending
+       vector with the taken bucket instead of indexing it. The function
+       is unchanged.
+     - The four-state reset check of run signoff-7: the index comes from
+       the ACK queue's head word, unknown before the first ACK, so the flag
+       and then ``send_req_ready``, ``grant_valid`` and ``cpl_valid`` were
+       unknown after reset in simulation.

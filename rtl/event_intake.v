@@ -143,7 +143,9 @@ module event_intake #(
         if (rst) begin
             none_pending <= 1'b1;
         end else begin
-            none_pending <= ~ack_port_valid & others_clear & (~bucket_pending[take_bucket] | take_clears_bucket);
+            // masked rather than indexed, so that the unwritten queue word after reset
+            // leaves the flag known in four-state simulation; the logic is the same
+            none_pending <= ~ack_port_valid & others_clear & (~|(bucket_pending & take_bucket_bit) | take_clears_bucket);
         end
     end
 
