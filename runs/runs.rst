@@ -2,7 +2,7 @@
 Run table
 =========
 
-Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros), 8 threads. Slack is at the slow corner (SS, 0.63 V, 100 C) with the flow constraints (uncertainty and 5% derate in), after the stage's own repair, without the stage margin. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
+Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros), 8 threads unless its record gives another count. Slack is at the slow corner (SS, 0.63 V, 100 C) with the flow constraints (uncertainty and 5% derate in), after the stage's own repair, without the stage margin. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,26 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not measured
      - :doc:`rcfit-2`
      - :doc:`scoreboard-2`
+   * - signoff-6 (067bd7f)
+     - ``make signoff`` from a clean checkout with the clock change of cts-6
+       and the intake of release 1.0 (SIGNOFF FAIL on slew; goal open)
+     - +135.3 at placement, -3.0 after the tree, +37.0 at global route,
+       +20.6 routed, +35.5 at sign-off
+     - 0 at sign-off
+     - +1.8 at sign-off (FF)
+     - none after 1 iteration
+     - 0 router markers; DRC and LVS pass
+     - 8,801 (sign-off)
+     - :doc:`signoff-6`
+   * - signoff-7 (b87e0ef)
+     - ``make signoff`` from a clean checkout with the intake change
+       (SIGNOFF PASS; four-state, clock insertion and layer RC own checks
+       not met)
+     - +121.8 at placement, +42.2 after the tree, +35.1 at global route,
+       +29.9 routed, +33.4 at sign-off
+     - 0 at sign-off
+     - +9.5 at sign-off (FF), 7,073 hold cells inserted
+     - none after 2 iterations
+     - 0 router markers; DRC and LVS pass
+     - 9,106 (sign-off)
+     - :doc:`signoff-7`
