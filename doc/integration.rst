@@ -9,17 +9,16 @@ on the register ring after ring reset. Ports, words and registers are
 specified in *Telde-RTX interface*, and the design in *Telde-RTX
 specification*.
 
-The figures below come from run signoff-5, ``make signoff`` of commit
-f10bbdb, whose views are those of release 1.0, unless a table or sentence
-names another source. The sign-off of that run ended in SIGNOFF FAIL, so the
-block is not signed off. Setup and hold pass in both modes at every corner,
-and DRC, LVS and the static IR drop pass. The sign-off failed on three rows
-of the block's list of open misses, which still expected the hold misses of
-``shift`` mode that the run no longer has and have since been removed, and
-the goal of the sustained event rate of the testbench is open (991 against
-1,000). The project's own
-checks miss on the clock insertion (350.0 ps at SS against its limit of 350,
-at a register) and on the global-route estimate against extraction.
+The figures below come from run signoff-8, ``make signoff`` of commit
+280744a, whose views are those of release 1.1, unless a table or sentence
+names another source. Its sign-off verdict is SIGNOFF PASS: setup and hold
+pass in both modes at every corner, and slew, capacitance, DRC, LVS, the
+static IR drop and the goals of the testbench pass. Three of the project's
+own checks are not met on this run: the clock insertion (351.1 ps at SS
+against its limit of 350, at a register), the global-route estimate against
+extraction, and the four-state reset check of the RTL, whose fix (commit
+c9a58cb, the same function) has not been through the flow. Run signoff-7
+(commit b87e0ef) built the same layout.
 
 Outline and orientation
 =======================
@@ -79,13 +78,13 @@ and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-of run signoff-5 and the kit's track pattern, and has not been tried in a
+of run signoff-8 and the kit's track pattern, and has not been tried in a
 chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-5's final database by
+The table gives the 482 signal pins of run signoff-8's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -185,23 +184,24 @@ register of the block, the register whose arrival lies nearest the mean
 register arrival, with a BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output. The constraints ``telde_rtx_func.sdc`` and
 ``telde_rtx_shift.sdc`` hold the budgets and look the reference register up
-as they are read. In run signoff-5 the reference register of ``clk`` at SS
-is ``u_intake.u_continuation_queue.store[6][33]$_DFFE_PP_/CLK``, whose clock
-arrives 318.6 ps after the pin without derates, and that of ``ring_clk`` is
-``u_ring.u_port.request_data[29]$_DFFE_PP_/CLK``, at 154.7 ps. In ``shift``
-mode the reference register of ``clk`` is
-``u_intake.u_continuation_queue.store[4][30]$_DFFE_PP_/CLK``. The hand-off
+as they are read. In run signoff-8 the reference register of ``clk`` at SS
+is ``u_pipe.c_state[201]$_DFF_P_/CLK``, whose clock arrives 298.6 ps after
+the pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.ring_out_data[10]$_SDFF_PP0_/CLK``, at 156.1 ps. In
+``shift`` mode the reference register of ``clk`` is
+``u_intake.u_continuation_queue.store[4][16]$_DFFE_PP_/CLK``. The hand-off
 constraints name these registers. At FF the constraints choose the
 register again, as sign-off does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-5 and its
+for these notes with OpenSTA on the final database of run signoff-8 and its
 final extraction, which is the SPEF of the hand-off views, with the
 constraints above, at SS and FF, outside the sign-off command. The sign-off
 extracts the layout again with its own via resistances, so its slacks can
-differ from these by a few ps. Its worst output paths at SS and FF lie
-within 1.6 ps of the figures below.
+differ from these by a few ps. In run signoff-5 its worst output paths at SS
+and FF lay within 1.6 ps of these figures; for this run that was not
+compared.
 
 .. list-table::
    :header-rows: 1
@@ -216,81 +216,81 @@ within 1.6 ps of the figures below.
    * - send request
      - west
      - 480
-     - 140.3
-     - 50.2
-     - ``send_req_data[9]``, ``send_req_data[27]``
+     - 169.8
+     - 26.8
+     - ``send_req_data[29]``, ``send_req_valid``
    * - grant
      - west
      - 480
-     - 73.5
-     - 44.9
-     - ``grant_ready``, ``grant_data[0]``
+     - 58.8
+     - 49.0
+     - ``grant_ready``, ``grant_data[3]``
    * - completion
      - west
      - 430
-     - 129.9
-     - 22.8
-     - ``cpl_ready``, ``cpl_ready``
+     - 72.6
+     - 39.3
+     - ``cpl_ready``, ``cpl_data[25]``
    * - retransmit command
      - west
      - 540
-     - 68.9
-     - 53.6
-     - ``rtx_ready``, ``rtx_ready``
+     - 58.9
+     - 39.3
+     - ``rtx_ready``, ``rtx_data[20]``
    * - ACK event
      - east
      - 600
-     - 80.7
-     - 53.5
-     - ``ack_valid``, ``ack_data[4]``
+     - 101.5
+     - 33.3
+     - ``ack_valid``, ``ack_data[77]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,121.0
-     - 78.3
-     - ``ring_in_valid``, ``ring_in_data[14]``
+     - 4,149.5
+     - 97.1
+     - ``ring_in_data[29]``, ``ring_in_data[9]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,052.9
-     - 41.2
-     - ``ring_out_data[16]``, ``ring_out_data[27]``
+     - 5,052.3
+     - 40.7
+     - ``ring_out_data[7]``, ``ring_out_data[22]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 90.4
-     - 41.0
-     - ``scan_out[22]``, ``scan_in[23]``
+     - 109.1
+     - 42.6
+     - ``scan_out[23]``, ``scan_in[23]``
    * - ``rst_n``, ``ring_rst_n``
      - south
      - asynchronous
-     - 1,136.3
+     - 1,133.1
      - not checked
      - ``rst_n``
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 2,827.4
-     - 23.5 (71.1 at SS)
-     - ``scan_en``, ``cpl_ready``
+     - 3,032.6
+     - 26.4 (60.8 at SS)
+     - ``scan_en``, ``ring_in_data[9]``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
 synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
-mode are on ``rtx_ready``, ``grant_ready`` and ``ack_valid`` (68.9, 73.5 and
-80.7 ps at SS), and the smallest hold margins on ``cpl_ready`` and the scan
-inputs (22.8 and 41.0 ps at FF).
+mode are on ``grant_ready``, ``rtx_ready`` and ``cpl_ready`` (58.8, 58.9 and
+72.6 ps at SS), and the smallest hold margins on ``send_req_valid``,
+``send_req_data`` and ``ack_data`` (26.8, 31.7 and 33.3 ps at FF).
 
 In ``shift`` mode the ring-domain registers take ``clk`` through the test
 clock multiplexer, and the ring inputs are timed against ``clk``. The flow's
 own constraints give the ring inputs ``clk``'s minimum input delay of 0, so
 the hold repair of the clock tree covers these paths, and they give no
 maximum delay, so no setup path arises at the functional period. The ring
-inputs meet hold in ``shift`` mode with 27.6 ps at FF and 109.1 ps at SS,
-and in ``func`` mode with 78.3 ps at FF. The smallest hold margin of any
-port in ``shift`` mode is 23.5 ps at FF, on ``cpl_ready``. The sign-off of
-run signoff-5 finds no hold miss in either mode at any corner.
+inputs meet hold in ``shift`` mode with 26.4 ps at FF and 105.8 ps at SS,
+and in ``func`` mode with 97.1 ps at FF. The smallest hold margin of any
+port in ``shift`` mode is 26.4 ps at FF, on ``ring_in_data[9]``. The
+sign-off of run signoff-8 finds no hold miss in either mode at any corner.
 
 Outside the block the chip must meet the following.
 
@@ -318,14 +318,14 @@ Clocks
 ``clk`` (830 MHz) comes from the NIC spine. It enters on M5 at x = 3.036 um
 on the south edge, 3 um from the south-west corner. A root buffer 9.3 um
 from the pin drives the block's clock trunk on M6 and M7 to a split buffer,
-which drives four branch buffers and, below them, 28 tap buffers over the
+which drives four branch buffers and, below them, 30 tap buffers over the
 clock gates and group buffers. The chip's clock tree must treat the pin as a
 sink with the block's insertion delay and clock the chip's registers that
 face the ports at the arrival of the block's reference register, since the
 port budgets count from it. The figures assume a BUFx2_ASAP7_75t_R driving
 the pin, with a slew of 29.2 ps at SS.
 
-.. list-table:: ``clk``, run signoff-5, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-8, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -336,45 +336,46 @@ the pin, with a slew of 29.2 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 302.8 to 350.0, mean 320.4
-     - 298.9 to 340.6
-     - 350.0
-     - 51.1
-     - 267.3 to 330.5 rising, 284.5 to 348.7 falling
+     - 274.2 to 351.1, mean 298.8
+     - 291.2 to 322.3
+     - 351.1
+     - 76.9
+     - 242.2 to 331.6 rising, 262.0 to 355.3 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 208.6 to 258.2 rising, 219.9 to 275.3 falling
+     - 191.7 to 267.2 rising, 203.2 to 288.0 falling
    * - FF
-     - 192.0 to 228.2, mean 205.2
-     - 201.3 to 224.9
-     - 228.2
-     - 36.2
-     - 174.2 to 219.7 rising, 183.0 to 234.8 falling
+     - 175.2 to 240.3, mean 195.3
+     - 191.8 to 220.9
+     - 240.3
+     - 65.1
+     - 160.0 to 231.8 rising, 168.8 to 250.7 falling
 
-At SS the latest register, ``u_pipe.c_state[179]``, is clocked at 350.0 ps,
-which the check reports as a miss of its 350 ps limit. The macros' clock
-pins are balanced against the registers in passes until none changes, and
-lie at 298.9 to 340.6 ps at SS, inside the spread of the registers (302.8 to
-350.0 ps). Skew is within its limit at both corners. The load of the macro
+At SS the latest registers, ``u_pipe.r_psn_p[3]`` and its neighbours, are
+clocked at 351.1 ps, which the check reports as a miss of its 350 ps limit.
+Each clock gate or group buffer drives its leaf buffers directly. The
+macros' clock pins are balanced against the registers in passes until none
+changes, and lie at 291.2 to 322.3 ps at SS, inside the spread of the
+registers (274.2 to 351.1 ps). Skew is within its limit at both corners. The load of the macro
 clock pins comes from the macros' typical-only views, so the macro clock
 figures, and the insertion and skew that a macro pin sets, are estimates.
 The chip's clock balancing must use the figures of the run whose views it
-takes. For the views of release 1.0 the pin is a sink of 320.4 ps at SS and
-205.2 ps at FF, the mean register arrival without derates. The skew inside
+takes. For the views of release 1.1 the pin is a sink of 298.8 ps at SS and
+195.3 ps at FF, the mean register arrival without derates. The skew inside
 the block reaches the chip only through the port timing, which includes it.
 
 ``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at x =
 42.972 um on the south edge and clocks the 177 ring-domain registers of the
 ring node through a tree of 25 buffers and inverters. Its insertion delay
 was measured for these notes with the project's clock insertion and skew
-check on the final database and extraction of run signoff-5. In ``shift``
+check on the final database and extraction of run signoff-8. In ``shift``
 mode the ring-domain registers take ``clk`` instead, through the test clock
 multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-5
+.. list-table:: ``ring_clk``, run signoff-8
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -383,17 +384,17 @@ multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 152.3 to 157.4, mean 154.7
-     - 5.1
-     - 106.7 to 122.1 rising, 112.9 to 135.8 falling
+     - 153.6 to 158.3, mean 156.1
+     - 4.7
+     - 106.9 to 122.1 rising, 113.1 to 135.9 falling
    * - TT
      - not measured
      - not measured
-     - 79.1 to 90.7 rising, 81.1 to 97.9 falling
+     - 79.3 to 90.7 rising, 81.2 to 98.0 falling
    * - FF
-     - 82.1 to 86.5, mean 84.2
-     - 4.4
-     - 63.7 to 73.2 rising, 64.1 to 77.8 falling
+     - 82.6 to 86.8, mean 84.7
+     - 4.2
+     - 63.7 to 73.2 rising, 64.2 to 77.8 falling
 
 Resets
 ======
@@ -517,7 +518,7 @@ flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-5 (the build's chain report, and the chain trace that the project's scan shift check uses)
+.. list-table:: chains of run signoff-8 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -525,19 +526,19 @@ and carries no test meaning.
      - flip-flops each
      - end to end
      - note
-   * - 0 to 6
-     - 322
-     - not inverting
-     -
-   * - 7 to 23
-     - 321
+   * - 0 to 17
+     - 337
      - inverting
-     - 7,711 flip-flops in all, the chains one flip-flop apart
+     -
+   * - 18 to 23
+     - 336
+     - not inverting
+     - 8,082 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-5 at 100 MHz and passed. In ``shift`` mode every port
-has a budget of 4,000 ps. The scan inputs meet hold in ``shift`` mode, with
-41.7 ps at FF and 71.1 ps at SS, and so do the ring inputs, as *Port timing*
+netlist of run signoff-8 at 100 MHz and passed. In ``shift`` mode every port
+has a budget of 4,000 ps. The scan ports meet hold in ``shift`` mode, with
+43.7 ps at FF and 74.3 ps at SS, and so do the ring inputs, as *Port timing*
 describes.
 
 Power
@@ -556,7 +557,7 @@ gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
 macros. The table splits the total with the sign-off's power of each
 instance.
 
-.. list-table:: Power of one instance at TT, run signoff-5, sign-off power on the workload run
+.. list-table:: Power of one instance at TT, run signoff-8, sign-off power on the workload run
    :header-rows: 1
    :widths: 44 16 40
 
@@ -564,28 +565,28 @@ instance.
      - power (mW)
      - note
    * - standard cells
-     - 18.90
-     - clock tree 7.48, registers 5.14, other logic 6.28
+     - 19.28
+     - clock tree 6.97, registers 5.58, other logic 6.73
    * - 16 macros, from their Liberty views
      - 44.70
-     - 4 x 256x256 9.53, 8 x 256x128 18.98, 1 x 64x256 2.38, 3 x 64x64 13.81
+     - 4 x 256x256 9.53, 8 x 256x128 18.99, 1 x 64x256 2.38, 3 x 64x64 13.81
    * - 16 macros, the specification's figures added by the sign-off
      - 29.40
      - counted a second time
    * - sign-off total
-     - 92.99
+     - 93.39
      - about 133 mA from 0.70 V
 
-With each macro counted once, the block takes 63.59 mW with the macros'
-Liberty power or 48.30 mW with the specification's figures. The chip's power
+With each macro counted once, the block takes 63.98 mW with the macros'
+Liberty power or 48.68 mW with the specification's figures. The chip's power
 budget should take one of these, chosen by the SRAMs that replace the
 abstract macros. Every figure with a macro in it rests on the typical-only
 SRAM views or the specification's estimates, and is an estimate. Power at SS
 and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-5 computed it at TT with
-the total of 92.99 mW, so with each macro counted twice, and with ideal
+from its own M9 pins. The sign-off of run signoff-8 computed it at TT with
+the total of 93.39 mW, so with each macro counted twice, and with ideal
 supplies on all 14 M9 stripes of each rail.
 
 .. list-table::
@@ -603,8 +604,8 @@ supplies on all 14 M9 stripes of each rail.
      - 2.5%
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
    * - ``VSS``
-     - 13.6 mV (mean 1.6 mV)
-     - 1.95%
+     - 13.7 mV (mean 1.6 mV)
+     - 1.96%
      - 2.5%
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
 
@@ -613,7 +614,7 @@ drop of the chip grid up to the block's pins adds to the drop inside the
 block. The chip's own drop budget is not known to the block, so it is shared
 out by rule. The chip grid must hold its drop at the block's M9 pins, on
 each rail, within the chip's budget less 2.5%, the block's limit rather than
-its measured 2.17% and 1.95%, because the block may use up to its limit in
+its measured 2.17% and 1.96%, because the block may use up to its limit in
 later runs. The chip grid must also connect to all 14 stripes of each rail,
 which the block's analysis assumed. A chip budget of 2.5% or less per rail
 leaves the chip grid nothing and has to be settled with the block team
@@ -684,7 +685,7 @@ on-chip variation. Each model is written in an OpenROAD session of its own
 with only its corner's libraries loaded, because with several corners loaded
 the fast model takes the slow corner's clock-to-output and hides hold misses
 at the chip level. In run signoff-5 the first clocked output arc of the
-models starts at 631 ps at SS, 473 ps at TT and 384 ps at FF. The kit's
+models started at 631 ps at SS, 473 ps at TT and 384 ps at FF. The kit's
 OpenRCX rules hold one process corner, so a single SPEF serves every timing
 corner.
 
@@ -696,7 +697,7 @@ models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-5 the target took 248 s with four threads,
-and every view was read back. ``make handoff-bad-input`` gives the read-back
+On the database of run signoff-8 the target took 340 s with four threads,
+beside other runs, and every view was read back. ``make handoff-bad-input`` gives the read-back
 a SPEF cut off after half of its nets, which it must refuse. On a copy of
 the views of run signoff-5 it refused a SPEF with 35,791 of its 69,172 nets.

@@ -395,3 +395,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,106 (sign-off)
      - :doc:`signoff-7`
+   * - signoff-8 (280744a), release 1.1
+     - ``make signoff`` from a clean checkout, GDS and a complete sign-off
+       run (SIGNOFF PASS); the layout of signoff-7, byte for byte
+     - +121.8 at placement, +42.2 after the tree, +35.1 at global route,
+       +29.9 routed, +33.4 at sign-off
+     - 0 at sign-off
+     - +9.5 at sign-off (FF)
+     - none after 2 iterations
+     - 0 router markers; DRC and LVS pass
+     - 9,106 (sign-off)
+     - :doc:`signoff-8`

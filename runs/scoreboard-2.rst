@@ -181,3 +181,18 @@ grants, which follow the sends. The rules of the last list rest on the
 pipeline as specified, and a design that held an output longer than 16
 cycles behind an empty port would be judged stricter than the specification
 alone requires. The gate-level runs and the Murphi models were not run.
+
+On the RTL of release 1.1
+=========================
+
+The runs above judged the intake change as the patch of rate-1 wrote it.
+The RTL that landed (rate-2) adds the deferral of DR-19 and the registered
+order lookup. The same bench, built at -O1 from commit 4de2577 (the RTL of
+release 1.1 with the four-state fix of c9a58cb, the same function), ran
+random seeds 1 to 60, three at a time beside a full run of the flow: 59
+pass, and seed 24 stops at the world limit::
+
+    BENCH FAIL: cycle 3262 qp 5: more than 65536 possible processing orders
+
+It is a limit of the scoreboard, like seeds 21 and 22 of the old intake,
+and was not traced. The longest passing run took 17.4 s.

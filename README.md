@@ -2,77 +2,79 @@
 
 Telde-RTX is the reliable-connection retransmission engine of one port of an 800 Gb/s RDMA NIC. It holds the state of 1,024 resident queue pairs in four banks, assigns packet sequence numbers to new sends, merges ACK, NAK and SACK events into a 128-packet window per queue pair, and regenerates retransmit commands for lost packets. The block `telde_rtx` is built flat in ASAP7 with OpenROAD-flow-scripts and the project's own Tcl hooks, with 16 SRAM macros, for 830 MHz at SS, 0.63 V, 100 C.
 
-![Routed block of run signoff-5 (commit f10bbdb, release 1.0), drawn from its final database by make routed-picture: the 16 macros by kind, standard-cell area per 4 um tile, and the clock distribution from the clk pin through the root and split buffers to the four branch buffers and their 28 taps](runs/img/routed.png)
+![Routed block of run signoff-8 (commit 280744a, release 1.1), drawn from its final database by make routed-picture: the 16 macros by kind, standard-cell area per 4 um tile, and the clock distribution from the clk pin through the root and split buffers to the four branch buffers and their 30 taps](runs/img/routed.png)
 
 The specification is in doc/spec.rst, the ports and registers in doc/interface.rst, the flow in doc/flow.rst (with what a new block sets and what it inherits), the project's own checks in doc/checks.rst and the notes for chip integration, with the hand-off views, in doc/integration.rst.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f10bbdb. `make signoff` from a clean checkout of it is run signoff-5 (runs/signoff-5.rst), which built the block to GDS in 1 hour 25 minutes on 8 threads, wrote and read back the hand-off views, and was judged by the sign-off command in both modes at every corner. **Release 1.0 is not signed off**: the run ended in SIGNOFF FAIL (26 passed; failed: slack, only on three pending rows of shift-mode hold under which nothing fails any more; open: goals). Setup and hold pass in both modes at every corner (+28.6 ps setup at SS, +4.9 ps hold at FF), and slew, capacitance, clock-pin slew, port skew, DRC, LVS and static IR drop pass. What is left is the event-rate goal (991 permille against 1,000) and two of the project's own checks, each just at its limit: clock insertion 350.0 ps against 350 at SS, and the global-route estimate 30.7 ps from extraction against 30. Each stands in signoff/pending with its figure and cause, and the list was checked against the run. The run before it, signoff-4 of commit 6882a31 (runs/signoff-4.rst), found the two causes that signoff-5's flow fixes.
+Release 1.1 is commit 280744a. `make signoff` from a clean checkout of it is run signoff-8 (runs/signoff-8.rst), which built the block to GDS, wrote and read back the hand-off views, and was judged by the sign-off command in both modes at every corner: **SIGNOFF PASS** (28 passed). The block is signed off at its targets by the sign-off command. Three of the project's own checks are not met on that run and stand in signoff/pending: clock insertion 351.1 ps against 350 at SS, the global-route estimate 35.5 ps from extraction against 30, and the four-state reset check, which the RTL fix of commit c9a58cb (same function) passes but which has not been taken through the flow. The run before it, signoff-7 of commit b87e0ef (runs/signoff-7.rst), is the same RTL and flow with the bench of release 1.0 and gave the same layout and verdict. Release 1.0 (commit f10bbdb, run signoff-5) missed the event-rate goal.
 
 Each row names the run and the commit that gave its figure. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns), sign-off setup slack 0 | +28.6 ps (`u_pipe.buffer_bank[1]` into `u_pipe.c_base_thermometer[8]`); both modes, every corner pass | run signoff-5, commit f10bbdb |
-| hold at sign-off, every mode and corner | 0 | pass in both modes at every corner (+4.9 ps at FF) | run signoff-5 |
-| setup margin after placement | 120 ps | +135.3 ps | run signoff-5 |
-| setup margin after the clock tree | 70 ps | -0.6 ps; the context loop +108.9 ps in signoff-4, the miss in port paths behind hold cells | run signoff-5; run signoff-4, commit 6882a31 |
-| setup margin after global route | 35 ps | +36.3 ps after the stage's repair (-28.5 ps before) | run signoff-5 |
-| routed, extracted, before and after the ECO | 10 ps (ECO margin) | +9.0 ps, +18.3 ps after 2 swaps | run signoff-5 |
-| clock insertion delay (own check, SS / FF, extracted) | 350 ps | 350.0 / 228.2 ps (open at SS, at the register `u_pipe.c_state[179]`; macros 298.9 to 340.6 ps) | run signoff-5 |
-| clock skew over registers and macros (own check, SS / FF, extracted) | 80 ps | 51.1 / 36.2 ps | run signoff-5 |
-| clock-pin slew at TT (sign-off) | 60 ps | 24.5 ps | run signoff-5 |
-| slew and capacitance (sign-off) | Liberty and SDC limits | pass at every corner (worst slew 290.1 ps at SS against 320) | run signoff-5 |
-| cells at synthesis | 58,182 planned at WINDOW_DEPTH 128 (specification, Parameters) | 57,171 (7,711 flip-flops); 50,298 at the first synthesis | run signoff-5; run synthesis-1 |
-| outline | die at most 63,200 um2, 3:2 | die 307.8 x 205.2 um (63,161 um2), core 61,006 um2, fixed at 744 rows, 52.7% starting utilization | run signoff-5 |
-| macros placed | 16 | 16 | run signoff-5 |
-| SLVT share, and LVT or RVT clock cells | at most 35% | pass, no SLVT clock cell (25.6% of logic instances after placement) | run signoff-5 |
-| scan | 24 chains within 5%, none ending on a synchronizer | pass, 321 and 322 flip-flops | run signoff-5 |
-| scan shift through every chain (own check) | all 24 chains | pass on the final netlist at 100 MHz | run signoff-5 |
-| no unknown control output after reset (own check, Icarus) | none | pass | run signoff-5 |
-| global routing | no overflow | no overflow after 1 extra iteration, 1,184,503 um | run signoff-5 |
-| detailed routing | no violation | no violation after 10 iterations (28.6 minutes on 8 threads, 16.3 GB), 1,058,661 um | run signoff-5 |
-| DRC, LVS (sign-off) | clean | pass (DRC in the windows the deck ran) | run signoff-5 |
-| static IR drop (sign-off) | 2.5% | 2.17% on VDD, 1.95% on VSS | run signoff-5 |
-| power at the typical corner (sign-off, workload run) | | 92.99 mW, an estimate that counts each macro twice: 18.90 mW of cells, 44.70 mW of macro Liberty power and 29.40 mW of the specification's macro power added per instance | run signoff-5 |
-| global route against extraction (own check) | capacitance within 5%, worst slack within 30 ps, no path meeting the global-route margin failing after extraction | +0.58% (pass); 39.6 against 9.0 ps, 30.7 ps apart (open); no such path (pass) | run signoff-5 |
-| hand-off views (own read-back) | every view read back | pass, 248 s | run signoff-5 |
-| gate-level simulation (sign-off) | every run passes | pass | run signoff-5 |
-| sustained event rate | 1,000 permille | 991 permille (signoff/pending) | run signoff-5 |
-| run of different QPs in one bank | 500 permille | 502 permille | run signoff-5 |
-| send to grant | 7 cycles | 5 cycles | run signoff-5 |
-| ACK to first retransmit | 11 cycles | 8 cycles | run signoff-5 |
-| bench runs | 12 of 12 pass | 12 of 12 pass, random seeds 1, 7 and 11 | run signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control logic | pass (29 of 30, 18 of 20); the 3 survivors proven equivalent at their module boundary (runs/mutants-1.rst) | run signoff-5 |
-| coverage | 90% of lines and of branches | pass (99.5% of lines, 98.8% of branches) | run signoff-5 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | run signoff-8, commit 280744a |
+| core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns), sign-off setup slack 0 | +33.4 ps; both modes, every corner pass | run signoff-8 |
+| hold at sign-off, every mode and corner | 0 | pass in both modes at every corner (+9.5 ps at FF) | run signoff-8 |
+| setup margin after placement | 120 ps | +121.8 ps | run signoff-8 |
+| setup margin after the clock tree | 70 ps | +42.2 ps (missed; the port paths behind hold cells) | run signoff-8 |
+| setup margin after global route | 35 ps | +35.1 ps after the stage's repair (-10.9 ps before) | run signoff-8 |
+| routed, extracted, before the ECO | 10 ps (ECO margin) | +29.9 ps, no swap needed | run signoff-8 |
+| clock insertion delay (own check, SS / FF, extracted) | 350 ps | 351.1 / 240.3 ps (open at SS, at the register `u_pipe.r_psn_p[3]`; macros 291.2 to 322.3 ps); 336.3 ps in run signoff-6 with the intake of release 1.0 | run signoff-8; run signoff-6, commit 067bd7f |
+| clock skew over registers and macros (own check, SS / FF, extracted) | 80 ps | 76.9 / 65.1 ps | run signoff-8 |
+| clock-pin slew at TT (sign-off) | 60 ps | 25.9 ps | run signoff-8 |
+| slew and capacitance (sign-off) | Liberty and SDC limits | pass at every corner | run signoff-8 |
+| cells at synthesis | 58,182 planned at WINDOW_DEPTH 128 (specification, Parameters) | 58,887 (8,082 flip-flops); 50,298 at the first synthesis | run signoff-8; run synthesis-1 |
+| outline | die at most 63,200 um2, 3:2 | die 307.8 x 205.2 um (63,161 um2), core 61,006 um2, fixed at 744 rows | run signoff-8 |
+| macros placed | 16 | 16 | run signoff-8 |
+| SLVT share, and LVT or RVT clock cells | at most 35% | pass, no SLVT clock cell | run signoff-8 |
+| scan | 24 chains within 5%, none ending on a synchronizer | pass | run signoff-8 |
+| scan shift through every chain (own check) | all 24 chains | pass on the final netlist at 100 MHz | run signoff-8 |
+| no unknown control output after reset (own check, Icarus) | none | FAIL on the RTL of the release (`send_req_ready`, `grant_valid` and `cpl_valid` unknown 525 ns after reset); pass on commit c9a58cb | run signoff-8; commit c9a58cb |
+| global routing | no overflow | no overflow after 2 extra iterations, 1,170,156 um | run signoff-8 |
+| detailed routing | no violation | no violation after 14 iterations, 1,042,910 um | run signoff-8 |
+| DRC, LVS (sign-off) | clean | pass | run signoff-8 |
+| static IR drop (sign-off) | 2.5% | 2.17% | run signoff-8 |
+| power at the typical corner (sign-off, workload run) | | 93.39 mW, an estimate that counts each macro twice (macro Liberty power and the specification's macro power added per instance) | run signoff-8 |
+| global route against extraction (own check) | capacitance within 5%, worst slack within 30 ps, no path meeting the global-route margin failing after extraction | +0.56% (pass); -28.1 against +7.4 ps, 35.5 ps apart (open); no such path (pass); 22.8 ps apart in run signoff-6 | run signoff-8; run signoff-6 |
+| hand-off views (own read-back) | every view read back | pass | run signoff-8 |
+| gate-level simulation (sign-off) | every run passes | pass, 24 of 24 | run signoff-8 |
+| sustained event rate | 1,000 permille | 1,000 permille | run signoff-8 |
+| run of different QPs in one bank | 500 permille | 502 permille | run signoff-8 |
+| send to grant | 7 cycles | 5 cycles (6 when an ACK waits in the order table) | run signoff-8 |
+| ACK to first retransmit | 11 cycles | 8 cycles | run signoff-8 |
+| bench runs | 12 of 12 pass | 12 of 12 pass, random seeds 1, 7 and 11; of random seeds 1 to 60 outside the list 59 pass, and seed 24 reaches the scoreboard's world limit | run signoff-8; run scoreboard-2 |
+| mutants | 26 of 30, 14 of 20 in control logic | pass (29 of 30, 18 of 20); the 3 survivors proven equivalent at their module boundary, and the window invariant that one proof assumes proven on the RTL (runs/mutants-1.rst, runs/mutants-2.rst) | run signoff-8 |
+| coverage | 90% of lines and of branches | pass (99.6% of lines, 98.8% of branches) | run signoff-8 |
 
 The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
 Closed:
-- the RTL at full size, every unit, with all 16 macros behind their wrappers, frozen at commit 23269bc, with four later changes that each have a reason, the last forming the completion word in W1 so that only the recurrence closes in the context loop;
-- the specification, interface, design review table (DR-1 to DR-17, RV-1 to RV-7 and CR-1 to CR-7), integration notes from the release run, models, flow and checks in doc/;
-- the Murphi protocol, pipeline and arbiter models (`make model`), each with its counterexample runs;
-- the testbench: 12 of 12 runs pass, random seeds 1, 7 and 11 in every bench run, the RV-4 case; the bench also passes at WINDOW_DEPTH 64 (`make bench-depth64`, runs/depth64-1.rst); mutants, coverage and gate-level simulation pass;
-- the three surviving mutants proven equivalent at their module boundary by k-induction (`make mutant-proofs`), each with a control that fails;
+- the RTL at full size, every unit, with all 16 macros behind their wrappers, frozen at commit 23269bc, with later changes that each have a reason in the specification's RTL freeze section, the last two the intake change for the event rate (DR-18, DR-19) and the no-pending flag that stays known after reset;
+- the specification, interface, design review table (DR-1 to DR-19, RV-1 to RV-7 and CR-1 to CR-7), integration notes, models, flow and checks in doc/;
+- the Murphi protocol, pipeline and arbiter models (`make model`), each with its counterexample runs, the arbiter model rewritten for the intake change;
+- the testbench: 12 of 12 runs pass, with a scoreboard that branches forward on every order the specification allows (runs/scoreboard-2.rst); 59 of random seeds 1 to 60 pass on the release RTL; mutants, coverage and gate-level simulation pass;
+- the three surviving mutants proven equivalent at their module boundary, and the window invariant next - base <= W with the bitmap inside the window proven on the X-stage update at W 128 and 64 (`make mutant-proofs`), each proof with a control that fails;
+- the event-rate goal: 1,000 permille (runs/rate-1.rst, runs/rate-2.rst);
 - the flow to GDS on the outline fixed at RTL freeze, split into the inherited part (`platform/`, `flow/flow.mk` and the hooks, the layer RC table, the stage margins) and the block's own configuration (`design/`), as doc/flow.rst describes;
-- the branch-and-tap clock distribution of the revised plan: insertion 454.0 to 350.0 ps and skew 102.6 to 51.1 ps at SS against signoff-3, the macros balanced to the register mean, the context loop on one branch and meeting the tree's margin, clock-pin slew passing;
-- setup and hold at sign-off in both modes at every corner, slew and capacitance (371 pins in signoff-2, 22 in signoff-3, none since signoff-4), DRC, LVS, IR drop and the global-route margin (run signoff-5);
-- the hand-off views (`make handoff`, run by `make signoff`): GDS, a block LEF that allows the mirrors about X and Y, netlists, Liberty at SS, TT and FF written without the input driving cell, SPEF and both SDCs, each read back by its tool;
+- the branch-and-tap clock distribution with one leaf level under each node (runs/cts-6.rst): at SS, extracted, insertion 454.0 ps in signoff-3, 350.0 in signoff-5, 336.3 in signoff-6, 351.1 in signoff-8;
+- setup and hold at sign-off in both modes at every corner, slew and capacitance, DRC, LVS, IR drop, the placement and global-route margins (run signoff-8);
+- the hand-off views (`make handoff`, run by `make signoff`): GDS, a block LEF that allows the mirrors about X and Y, netlists, Liberty at SS, TT and FF each written in a session of its own without the input driving cell, SPEF and both SDCs, each read back by its tool;
 - the own checks for scan shift, four-state reset, clock insertion and skew by budget stage, global route against extraction and the hand-off views, each with a bad-input test that was seen to fail (`make test-checks`, `make handoff-bad-input`);
-- CI (`make ci`) from a clean clone with an empty HOME in 14 to 16 minutes (commits ec7a467, 686d64f and f6dc75b; the commits after f6dc75b change only records, documents and the pending list).
+- CI (`make ci`) from a clean clone with an empty HOME (see below).
 
 Open:
-- release 1.0 is not signed off (run signoff-5, SIGNOFF FAIL, with the event-rate goal open);
-- clock insertion 350.0 ps at SS against 350, at C-stage registers on the loop's branch; the split and branch stage takes 112.4 ps against its 95 ps line;
-- the tree stage's margin: -0.6 ps after its repair against 70, in port paths whose hold cells (up to 159 ps, from the port hold margin) consume their setup (runs/signoff-4.rst, runs/tree-loss-1.rst);
-- the global-route estimate is 30.7 ps optimistic against extraction (limit 30) on the C stage's high-fanout nets, which gain pin-access vias in detailed routing; a via scale per cut layer does not move it (runs/slew-1.rst, runs/rcfit-1.rst);
-- the event rate is 991 permille against 1,000; an intake change reaches 1,000 but fails further random seeds (runs/rate-1.rst);
-- the bench's scoreboard fails falsely on random seed 41 (traced: the design follows the specification there); the scoreboard change landed after release 1.0 passes seeds 25 to 50 otherwise, 28, 32 and 36 among them (runs/scoreboard-1.rst);
-- the mutant proofs rest on the invariant next PSN less base at most the window depth, which is not proven on the RTL, and the timer proof holds scan_en at 0;
-- power is reported at the typical corner only, and the sign-off's total counts each macro twice (above).
+- clock insertion 351.1 ps at SS against 350, at the R stage's registers, whose node is the latest before balancing; balancing only delays early nodes, and the split and branch stage still takes 113 ps against its 95 ps line (runs/cts-6.rst, runs/signoff-7.rst);
+- the global-route estimate 35.5 ps from extraction against 30 in run signoff-8, pessimistic now, where it was 30.7 ps optimistic in signoff-5 and 22.8 ps in signoff-6; the check fits its table again to the run's own extraction, which is not the table that the flow's repair uses, and a via stack for each sink did not follow the high-fanout nets (runs/rcfit-1.rst, runs/rcfit-2.rst);
+- the four-state reset check fails on the release RTL; commit c9a58cb fixes it with the same function and passes the check, but has not been through the flow, so the release's layout was not judged against it;
+- the tree stage's margin: +42.2 ps against 70, in port paths whose hold cells consume their setup (runs/tree-loss-1.rst);
+- the slew of one high-fanout net's loads failed in run signoff-6 (322.5 ps against 320 at SS) and passed in runs signoff-5 and signoff-8: nets of many loads gain pin-access vias in detailed routing that the global-route estimate does not see, and no flow step splits them (runs/slew-1.rst);
+- the bench: random seed 24 reaches the scoreboard's world limit on the release RTL, and seeds 21 and 22 on the RTL of release 1.0; the scoreboard holds an older deadline only for armings within 32 cycles, stricter than the specification; one control mutant (the timer requester's bank hazard) is caught only on some random seeds (runs/scoreboard-2.rst);
+- the mutant proofs rest on facts of the pipeline that no proof covers (runs/mutants-2.rst), and the timer proof holds scan_en at 0;
+- power is reported at the typical corner only, and the sign-off's total counts each macro twice.
 
 ## Tools
 
@@ -84,7 +86,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 14 minutes from a clean clone with an empty HOME at commit f6dc75b.
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 24.5 minutes from a clean clone with an empty HOME at commit c9a58cb, beside a full run of the flow (14 to 18 minutes alone in earlier rehearsals). The commits after c9a58cb change only records, documents and the pending list.
 
 | target | what it builds |
 |---|---|
@@ -93,7 +95,7 @@ It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mu
 | `make handoff` | the hand-off views from the final database, each read back (build/handoff) |
 | `make routed-picture PICTURE_RUN="run NAME, commit HASH"` | the README's layout picture from the final database |
 | `make bench-depth64`, `make synth-depth64` | the bench and synthesis at WINDOW_DEPTH 64 (outside CI) |
-| `make mutant-proofs` | the equivalence proofs of the surviving mutants (outside CI) |
+| `make mutant-proofs` | the window invariant and the equivalence proofs of the surviving mutants (outside CI) |
 | `make test-checks` | the own checks' bad-input tests |
 | `make layer-rc RC_RUN="run, commit"` | the layer RC table from the routed database (flow/layer_rc.tcl) |
 | `make bench` | the sign-off command's design, bench, coverage and mutant checks |
