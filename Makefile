@@ -79,17 +79,18 @@ clock-tree:
 	done; \
 	exit $$status
 
-# writes the layer RC table from the routed database; run by hand after a full run, and committed
-layer-rc:
-	python3 scripts/rc_table.py --routed $(FINAL_ODB) --global-route $(GRT_ODB) --out flow/layer_rc.tcl \
-		--work build/rc_table --threads $(CHECK_THREADS) --run "$(RC_RUN)"
-
-# compares global-route estimates with extraction without writing the table; on the routed database before
-# the ECO, whose swaps change the cells that the global-route estimate timed
+# Writes the layer RC table from the routed database before the ECO against the global routes of the same run.
+# Run by hand after a full run, with RC_RUN and RC_COMMIT naming it, and committed.
 ROUTED_ODB = $(FLOW_RESULTS)/5_2_route.odb
+layer-rc:
+	python3 scripts/rc_table.py fit --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --platform $(PLATFORM_COPY) \
+		--out flow/layer_rc.tcl --work build/rc_table/fit --threads $(CHECK_THREADS) --run "$(RC_RUN)" --commit "$(RC_COMMIT)"
+
+# The global-route stage's estimate with the committed table against extraction of the routed database before the
+# ECO, whose swaps would change the cells that the estimate timed; both with the constraints that the stage wrote.
 layer-rc-check:
-	python3 scripts/rc_table.py --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --out build/rc_table/layer_rc.tcl \
-		--work build/rc_table --threads $(CHECK_THREADS) --run check
+	python3 scripts/rc_table.py check --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --sdc $(FLOW_RESULTS)/5_1_grt.sdc \
+		--table flow/layer_rc.tcl --platform $(PLATFORM_COPY) --work build/rc_table/check --threads $(CHECK_THREADS)
 
 test-checks:
 	bash tests/four_state/run.sh

@@ -1,8 +1,7 @@
-# usage: MODE=extract ODB=6_final.odb WORK=dir [RCX_RULES=rules] [SDC=file] openroad -no_init -exit scripts/rc_table.tcl
-#        MODE=lengths|estimate ODB=5_1_grt.odb RC_TCL=table WORK=dir [SDC=file] openroad -no_init -exit scripts/rc_table.tcl
-# scripts/rc_table.py runs all three and fits the table after the first two.
-set design $::env(DESIGN_NAME)
-
+# usage: MODE=routed|global ODB=db WORK=dir openroad -no_init -exit scripts/rc_table.tcl
+#        MODE=extract ODB=5_2_route.odb SDC=5_1_grt.sdc WORK=dir openroad -no_init -exit scripts/rc_table.tcl
+#        MODE=estimate ODB=5_1_grt.odb SDC=5_1_grt.sdc RC_TCL=table WORK=dir openroad -no_init -exit scripts/rc_table.tcl
+# scripts/rc_table.py runs routed and global for the fit, extract and estimate for the check.
 proc fail {message} {
     puts "rc_table: FAIL $message"
     exit 1
@@ -15,19 +14,22 @@ proc setting {name default} {
     return $default
 }
 
-set root [file dirname [file dirname [file normalize [info script]]]]
 set mode [setting MODE ""]
 set odb [setting ODB ""]
 set work [setting WORK ""]
-set sdc [setting SDC $root/constraints/${design}_func.sdc]
+set sdc [setting SDC ""]
 set corner [setting CORNER WC]
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set rules [setting RCX_RULES $platform/rcx_patterns.rules]
 
-if {$mode ni {extract lengths estimate}} {
-    fail "MODE must be extract, lengths or estimate, not '$mode'"
+if {$mode ni {routed global extract estimate}} {
+    fail "MODE must be routed, global, extract or estimate, not '$mode'"
 }
-foreach {name path} [list ODB $odb SDC $sdc WORK $work] {
+set inputs [list ODB $odb WORK $work]
+if {$mode in {extract estimate}} {
+    lappend inputs SDC $sdc
+}
+foreach {name path} $inputs {
     if {$path eq "" || ![file exists $path]} {
         fail "$name is not set or names nothing ($path)"
     }
@@ -39,11 +41,19 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 if {[catch {read_corner_libraries $platform $corner} libraries]} {
     fail $libraries
 }
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+if {$mode in {extract estimate}} {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
 
-if {$mode eq "extract"} {
+proc net_type {net} {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        return clock
+    }
+    return signal
+}
+
+if {$mode in {routed extract}} {
     if {![file exists $rules]} {
         fail "no extraction rules $rules"
     }
@@ -57,12 +67,23 @@ if {$mode eq "extract"} {
         fail "$odb holds no routed wire"
     }
 
+    # OpenRCX takes via resistance from the technology in the database, and every flow stage that sources the
+    # layer table writes the table's via values there. The kit's values are set first, as sign-off does, so that
+    # neither the fit nor the check reads back a table of its own.
+    set kit_table $platform/setRC.tcl
+    if {![file exists $kit_table]} {
+        fail "no kit table $kit_table"
+    }
+    source $kit_table
+
     # extraction with the kit's rules
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
-    write_spef $work/extracted.spef
-    read_spef $work/extracted.spef
+    write_spef $work/$mode.spef
+    read_spef $work/$mode.spef
+}
 
+if {$mode eq "routed"} {
     # per net: routed length on each layer, vias on each cut layer, extracted R and C
     set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set layers {}
@@ -108,8 +129,8 @@ if {$mode eq "extract"} {
                 }
             }
         }
-        set type [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" ? "clock" : "signal"}]
-        set row [list [$net getName] $type [$net getTotalCapacitance] [$net getTotalCouplingCap] [$net getTotalResistance]]
+        set row [list [$net getName] [net_type $net] [$net getTotalCapacitance] [$net getTotalCouplingCap] \
+            [$net getTotalResistance]]
         foreach layer $layers {
             lappend row [expr {[dict exists $length $layer] ? [dict get $length $layer] / $units : 0}]
         }
@@ -119,54 +140,65 @@ if {$mode eq "extract"} {
         puts $handle [join $row ,]
     }
     close $handle
-    set spef_name extracted.spef
-} else {
-    # the lengths mode estimates with the platform's table, since the lengths do not depend on it
-    set rc_files [setting RC_TCL [expr {$mode eq "lengths" ? "$platform/setRC.tcl" : ""}]]
-    if {$rc_files eq ""} {
-        fail "RC_TCL names no layer table"
-    }
-    foreach file $rc_files {
-        if {![file exists $file]} {
-            fail "no layer table $file"
-        }
-        source $file
-    }
-    estimate_parasitics -global_routing -spef_file $work/estimated.spef
-    set spef_name estimated.spef
+    puts "rc_table: routed done, [llength [$block getNets]] nets"
+    exit 0
+}
 
+if {$mode eq "global"} {
     # per net: global-route length on each layer and vias on each cut layer, as the estimate counts them
-    if {$mode eq "lengths"} {
-        set columns {}
-        foreach layer [[ord::get_db_tech] getLayers] {
-            if {[$layer getType] in {ROUTING CUT}} {
-                lappend columns [list [$layer getNumber] [$layer getName] [$layer getType]]
-            }
+    set columns {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend columns [list [$layer getNumber] [$layer getName] [$layer getType]]
         }
-        set handle [open $work/global_lengths.csv w]
-        puts $handle [join [concat net type [lmap column $columns {lindex $column 1}]] ,]
-        set count 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getGuides]] == 0} continue
-            set lengths [grt::route_layer_lengths $net]
-            set type [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" ? "clock" : "signal"}]
-            set row [list [$net getName] $type]
-            foreach column $columns {
-                lassign $column number name layer_type
-                set value [lindex $lengths $number]
-                lappend row [expr {$layer_type eq "ROUTING" ? [ord::dbu_to_microns $value] : $value}]
-            }
-            puts $handle [join $row ,]
-            incr count
+    }
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+    set handle [open $work/global_lengths.csv w]
+    puts $handle [join [concat net type [lmap column $columns {lindex $column 1}]] ,]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [llength [$net getGuides]] == 0} continue
+        set lengths [grt::route_layer_lengths $net]
+        set row [list [$net getName] [net_type $net]]
+        foreach column $columns {
+            lassign $column number name layer_type
+            set value [lindex $lengths $number]
+            lappend row [expr {$layer_type eq "ROUTING" ? [ord::dbu_to_microns $value] : $value}]
         }
-        close $handle
-        if {$count == 0} {
-            fail "$odb holds no global route"
+        puts $handle [join $row ,]
+        incr count
+    }
+    close $handle
+    if {$count == 0} {
+        fail "$odb holds no global route"
+    }
+    puts "rc_table: global done, $count globally routed nets"
+    exit 0
+}
+
+if {$mode eq "estimate"} {
+    # the global-route stage's estimate: the flow's table and the stage's own global routes
+    set table [setting RC_TCL ""]
+    if {$table eq "" || ![file exists $table]} {
+        fail "RC_TCL names no layer table ($table)"
+    }
+    source $table
+    estimate_parasitics -global_routing -spef_file $work/estimate.spef
+}
+
+# cells with signal pins, to show that both databases time the same netlist
+set handle [open $work/cells_$mode.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            puts $handle "[$inst getName] [$master getName]"
+            break
         }
-        puts "rc_table: lengths done, $count globally routed nets"
-        exit 0
     }
 }
+close $handle
 
 # setup slack at every endpoint
 set handle [open $work/endpoints_$mode.csv w]
@@ -187,6 +219,6 @@ set worst [sta::worst_slack_cmd max]
 set handle [open $work/summary_$mode.txt w]
 puts $handle "worst_setup_slack_ps [sta::format_time $worst 3]"
 puts $handle "endpoints $count"
-puts $handle "spef $spef_name"
 close $handle
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $work/paths_$mode.rpt
 puts "rc_table: $mode done, $count endpoints, worst setup slack [sta::format_time $worst 3] ps"
