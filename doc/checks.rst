@@ -193,26 +193,40 @@ placed database is given, the failure for a missing tree.
 Layer RC table
 ==============
 
-``python3 scripts/rc_table.py`` derives the per-layer resistance and
-capacitance that the flow uses before routing from an OpenRCX extraction of
-this block, writes them as ``flow/layer_rc.tcl``, and checks the global-route
-estimate against extraction with the new table.
+The flow estimates wire parasitics before detailed routing from the
+per-layer resistance and capacitance in ``flow/layer_rc.tcl``, which every
+stage sources through ``LAYER_PARASITICS_FILE``. ``scripts/rc_table.py``
+fits that table to an OpenRCX extraction of this block (``make layer-rc``)
+and checks the global-route estimate that the flow used against extraction
+(``make layer-rc-check``, run by ``make signoff``).
 
 .. code-block:: none
 
-   python3 scripts/rc_table.py --routed RESULTS/6_final.odb --global-route RESULTS/5_1_grt.odb \
-       --out flow/layer_rc.tcl --work build/rc_table --run "run name and commit"
+   make layer-rc RC_RUN=signoff-8 RC_COMMIT=280744a
+   make layer-rc-check
 
-``scripts/rc_table.tcl`` does the openroad work in three sessions. In
-``extract`` mode it extracts the routed database with the kit's
+Both take the routed database before the ECO (``5_2_route.odb``) and the
+global-route database (``5_1_grt.odb``) of one run, and the libraries of
+the platform copy that the flow used. ``scripts/rc_table.tcl`` does the
+openroad work in four session modes: ``routed`` and ``global`` for the fit,
+``extract`` and ``estimate`` for the check.
+
+OpenRCX takes via resistance from the technology in the database, and
+``set_layer_rc -via`` in a flow stage writes the table's values there, so a
+routed database carries the via resistance of the table that built it. Both
+extracting modes therefore source the kit's ``setRC.tcl`` before
+``extract_parasitics``, which sets the kit's via resistance, as sign-off
+does. Without it the fit would read back the previous table's vias, scaled
+once more.
+
+Fit
+---
+
+``routed`` mode extracts the routed database with the kit's
 ``rcx_patterns.rules`` and writes, for every routed net, its length on each
 metal layer, its via count on each cut layer, and its extracted ground and
-coupling capacitance and resistance. In ``lengths`` mode it writes the same
-lengths and via counts from the global routes of the global-route database,
-as the estimate counts them. In ``estimate`` mode it sources the new table
-and estimates parasitics from the global routes. The extraction and the
-estimate read the WC libraries and the functional SDC with propagated clocks
-and its derates, and write the setup slack of every endpoint.
+coupling capacitance and resistance. ``global`` mode writes the same lengths
+and via counts from the global routes, as the estimate counts them.
 
 The fit is an ordinary least-squares fit over the signal nets that both
 databases hold. Total capacitance, ground and coupling together, is fitted
@@ -224,20 +238,40 @@ such in the table. A fitted value outside 0.2 to 5 times the platform's value
 stops the script, since it points to a unit or parsing fault.
 
 Global routing counts longer wires and fewer vias than detailed routing. The
-table therefore multiplies
-every fitted value by one factor for capacitance and one for resistance,
-chosen so that the global-route lengths and vias of the same nets give the
-extracted totals. The relative values of the layers stay those of the
-extraction. A factor outside 0.5 to 2 stops the script. ``--lengths routed``
-writes the unscaled values, and ``--lengths global`` fits directly against
-the global-route lengths.
+table therefore multiplies every fitted value by one factor for capacitance
+and one for resistance, chosen so that the global-route lengths and vias of
+the same nets give the extracted totals. The relative values of the layers
+stay those of the extraction. A factor outside 0.5 to 2 stops the script.
+``--lengths routed`` writes the unscaled values, and ``--lengths global``
+fits directly against the global-route lengths.
 
 Clock nets, and nets with a non-default rule, are left out of the fit and
 give one average for ``set_wire_rc -clock``. The routed-length-weighted
 average of the unscaled signal layers gives ``set_wire_rc -signal`` for
 placement estimates. The table is in the kit's Liberty units, kohm and fF
-per um and kohm a via, and its header names the database, the run and the
-factors.
+per um and kohm a via. Its header names the two databases, the run and the
+commit, and the fit stops when ``--run`` or ``--commit`` is missing.
+
+Check
+-----
+
+``estimate`` mode repeats the global-route stage's last estimate: it reads
+``5_1_grt.odb`` and the constraints that the stage wrote
+(``5_1_grt.sdc``), sources the committed table and runs
+``estimate_parasitics -global_routing`` on the stage's own global routes.
+``extract`` mode reads ``5_2_route.odb`` with the same constraints and
+extracts it. Both read the WC libraries of the platform copy and set
+propagated clocks, and the derates come with the constraints. Each writes
+the setup slack of every endpoint, the total wire capacitance and the cells
+with signal pins. The written constraints carry the reference register of
+the port budgets that the flow chose, so both sides hang the budgets on the
+same clock pin.
+
+The check fails when the two databases differ in any cell or master, or
+when an endpoint is timed on one side only, since the comparison would then
+judge a netlist change rather than the estimate. The ECO's swaps and the
+fill come after ``5_2_route.odb``, which is why the check does not use the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -252,14 +286,16 @@ factors.
    * - endpoints with at least 35 ps at global routing
      - none below 0 ps after extraction
 
-With the scaled table the total capacitance agrees by construction, up to
-the residual of the fit and the nets that only one side holds, so the two
-slack comparisons are the independent ones. The estimate and the extraction
-come from two databases of the same run, so an endpoint that exists in one
-of them only is reported and not compared.
 Coupling capacitance is counted as capacitance to ground in both. Only the
-WC corner is compared.
+WC corner is compared, with the flow's constraints, which leave the test
+pins free. Sign-off times the functional and the shift mode separately, so
+its count of timed endpoints is the sum of the two modes, and the check's
+count equals that of the functional mode. The check also writes the 200
+worst endpoints of either side with both slacks (``worst_paths.csv``) and
+prints the spread of the difference over the 100 worst of each.
 
-``tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB [SDC]`` gives
-the script a placed database as the routed one and a platform whose
-``setRC.tcl`` sets nothing, and expects a failure for each.
+``tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB
+[PLATFORM_DIR]`` gives the check a table with twice the committed
+capacitance and a placed database as the routed one, and gives the fit no
+run name and a platform whose ``setRC.tcl`` sets nothing. It expects a
+failure for each.

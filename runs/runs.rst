@@ -406,3 +406,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,106 (sign-off)
      - :doc:`signoff-8`
+   * - rcfit-3 (signoff-8's databases)
+     - layer table fitted again to signoff-8, and the check changed to the
+       global-route stage's own estimate, offline
+     - +44.5 estimated with the new table (+35.1 with route-2's) against
+       +33.4 extracted
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`rcfit-3`
