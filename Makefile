@@ -63,7 +63,7 @@ CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 CHECK_THREADS = 4
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: scan-shift four-state clock-tree layer-rc layer-rc-check test-checks signoff
+.PHONY: scan-shift four-state clock-tree layer-rc layer-rc-check stage-margins test-checks signoff
 
 scan-shift:
 	THREADS=$(CHECK_THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) build/scan_shift
@@ -91,11 +91,23 @@ layer-rc-check:
 	python3 scripts/rc_table.py --routed $(ROUTED_ODB) --global-route $(GRT_ODB) --out build/rc_table/layer_rc.tcl \
 		--work build/rc_table --threads $(CHECK_THREADS) --run check
 
+# worst setup slack at SS after each stage's repair and at sign-off, in ps; the stage margins of the specification
+STAGE_MARGINS = place=120 cts=70 grt=35 signoff=0
+SIGNOFF_REPORT = build/signoff/$(DESIGN_NAME)/report.json
+
+# needs the sign-off command's report on the final database, so it runs after the command
+stage-margins:
+	python3 scripts/stage_margins.py --placed $(PLACED_ODB) --cts $(CTS_ODB) --global-route $(GRT_ODB) \
+		--results $(FLOW_RESULTS) --final $(FINAL_ODB) --signoff-report $(SIGNOFF_REPORT) \
+		--margins "$(STAGE_MARGINS)" --platform $(PLATFORM_COPY) --work build/stage_margins \
+		--table build/own/stage_margins.txt --threads $(CHECK_THREADS)
+
 test-checks:
 	bash tests/four_state/run.sh
 	bash tests/scan_shift/run.sh $(PLACED_ODB)
 	bash tests/clock_tree/run.sh $(CTS_ODB) $(PLACED_ODB)
 	bash tests/rc_table/run.sh $(FINAL_ODB) $(GRT_ODB) $(PLACED_ODB)
+	bash tests/stage_margins/run.sh $(PLACED_ODB) $(CTS_ODB) $(GRT_ODB) $(FLOW_RESULTS) $(FINAL_ODB) $(PLATFORM_COPY)
 
 signoff: finish
 	FINAL_ODB=$(FINAL_ODB) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_steps.sh

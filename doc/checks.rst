@@ -2,11 +2,12 @@
 Telde-RTX checks
 ================
 
-The sign-off command judges function, timing, layout and the decks. Four
+The sign-off command judges function, timing, layout and the decks. Five
 scripts in ``scripts/`` cover the targets that it does not measure: scan
 shift through every chain of the final netlist, unknown values at the control
-outputs after reset, clock insertion delay and skew, and the layer RC table
-with its agreement between global routing and extraction. Each script prints
+outputs after reset, clock insertion delay and skew, the layer RC table
+with its agreement between global routing and extraction, and the setup
+margin of each stage of the flow. Each script prints
 one line per finding, ends with a PASS or FAIL line and exits with a non-zero
 status on any failure. A script that cannot run its check fails in the same
 way. A missing tool, file, library or report section, a line it cannot parse,
@@ -263,3 +264,109 @@ WC corner is compared.
 ``tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB [SDC]`` gives
 the script a placed database as the routed one and a platform whose
 ``setRC.tcl`` sets nothing, and expects a failure for each.
+
+Stage margins
+=============
+
+``make stage-margins`` runs ``scripts/stage_margins.py``, which holds the
+worst setup slack at SS after each stage's repair to the stage margins of the
+specification. The figures are those that the stages of the flow saw: each
+database is timed with the constraints that its stage wrote to the results
+folder and with the parasitics that its stage estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 40 13
+
+   * - stage
+     - database and SDC
+     - parasitics
+     - margin (ps)
+   * - placement
+     - ``3_place.odb``, ``3_place.sdc``
+     - placement estimate with the platform's ``setRC.tcl``
+     - 120
+   * - clock tree
+     - ``4_cts.odb``, ``4_cts.sdc``
+     - placement estimate with ``flow/layer_rc.tcl``, clock wires at the
+       M6 values
+     - 70
+   * - global route
+     - ``5_1_grt.odb``, ``5_1_grt.sdc``
+     - estimate from the global routes stored in the database, with
+       ``flow/layer_rc.tcl``
+     - 35
+   * - sign-off
+     - the sign-off command's ``report.json``
+     - the command's own extraction
+     - 0
+
+``scripts/stage_margins.tcl`` times one database in an openroad session of
+its own, with the kit's SS libraries in all three flavours and the macros'
+single view, read as ``scripts/corner_libraries.tcl`` reads them. The
+stage's SDC carries the propagated clocks and the port delays that follow
+the built tree, as the flow's post-tree hook set them. The flow's detailed
+placement step reads the platform's ``setRC.tcl`` after the project's table,
+so the placement repair, and this row with it, use the platform's values.
+With ``flow/layer_rc.tcl`` the same database of run signoff-8 gives +110.0 ps
+against +121.8 ps. The tree's row sets the clock wires as the tree stage's
+pre-hook does. The global-route row is the final database of that stage, after
+its hold repair and incremental routing, so it can differ by a few tenths of
+a picosecond from the last line of the stage's setup repair.
+
+The sign-off row is the worst of the figures ``setup_slack_MODE_SS_ns`` in
+``build/signoff/NAME/report.json``. The report must name the checksum of the
+final database among its inputs, so that a report of an earlier run is not
+taken. In ``make signoff`` the check therefore runs after the sign-off
+command. The three sessions run ``CHECK_THREADS`` at a time with one thread
+each. Two at a time, they took 54 s on the databases of run signoff-8.
+
+The margins stand once, in ``STAGE_MARGINS`` of the ``Makefile``, and the
+check stops when they do not name all four stages. A row fails when its
+figure is below its margin, and also when the figure cannot be obtained: a
+missing database, SDC or report, a tree database without clock buffers, a
+global-route database without global routes, a design with no constrained
+setup endpoint, an openroad error or a session over 900 s, a report of
+another database, and a report without a number for the SS setup slack. The
+table, with each stage's worst endpoint and parasitics, is printed and
+written to ``build/own/stage_margins.txt``, and ``build/stage_margins``
+keeps the session logs. Hold is not judged here, and only the SS corner is
+timed before sign-off. Whether a path that meets the global-route margin
+fails after extraction is judged by the layer RC check.
+
+``tests/stage_margins/run.sh PLACED_ODB CTS_ODB GRT_ODB RESULTS_DIR FINAL_ODB
+PLATFORM_DIR`` writes stand-in sign-off reports that name the checksum of the
+final database, or another one, and runs the check on these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - case
+     - input
+     - expected
+   * - ``good``
+     - the run's databases, every margin at -1000 ps
+     - pass, with four figures
+   * - ``slow_register``
+     - the placed database with the register at its worst endpoint moved
+       to the far corner of the die (``tests/stage_margins/slow_register.tcl``)
+     - the placement row fails against 120 ps
+   * - ``high_margin``
+     - a global-route margin of 1000 ps through the margins setting
+     - the global-route row fails
+   * - ``wrong_stage``
+     - the placed database as the tree's and the tree's as the global
+       route's
+     - no clock tree, no global route
+   * - ``missing_databases``
+     - no database
+     - each stage row fails
+   * - ``other_database``, ``no_slow_corner``, ``text_figure``,
+       ``no_report``
+     - a report of another database, one without an SS figure, one with a
+       figure in quotes, and none
+     - the sign-off row fails
+   * - ``partial_margins``
+     - margins without the sign-off stage
+     - the check stops

@@ -41,6 +41,10 @@ own_check handoff make --no-print-directory handoff
 
 wait $signoff_pid
 status=$?
+
+# the stage margins read the sign-off command's report, so they follow it
+own_check stage_margins make --no-print-directory stage-margins
+
 tail -60 build/signoff_full.log
 verdict=$(tail -1 build/signoff_full.log)
 echo "signoff: own checks $passed passed, $open open, $failed failed; $verdict"
