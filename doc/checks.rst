@@ -320,7 +320,7 @@ folder and with the parasitics that its stage estimated.
      - margin (ps)
    * - placement
      - ``3_place.odb``, ``3_place.sdc``
-     - placement estimate with the platform's ``setRC.tcl``
+     - placement estimate with ``flow/layer_rc.tcl``
      - 120
    * - clock tree
      - ``4_cts.odb``, ``4_cts.sdc``
@@ -343,9 +343,10 @@ single view, read as ``scripts/corner_libraries.tcl`` reads them. The
 stage's SDC carries the propagated clocks and the port delays that follow
 the built tree, as the flow's post-tree hook set them. The flow's detailed
 placement step reads the platform's ``setRC.tcl`` after the project's table,
-so the placement repair, and this row with it, use the platform's values.
-With ``flow/layer_rc.tcl`` the same database of run signoff-8 gives +110.0 ps
-against +121.8 ps. The tree's row sets the clock wires as the tree stage's
+so the placement repair hook reads the table again. Until it did, in run
+signoff-8 and before, the placement repair timed with the platform's values,
+and the same database of run signoff-8 gives +110.0 ps with the table against
+the +121.8 ps that the repair saw. The tree's row sets the clock wires as the tree stage's
 pre-hook does. The global-route row is the final database of that stage, after
 its hold repair and incremental routing, so it can differ by a few tenths of
 a picosecond from the last line of the stage's setup repair.

@@ -3,6 +3,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] slvt_cones.tcl]
 
+# The detailed placement step sources the platform's setRC.tcl after loading the design, so the project's table is
+# read again here. Without it the placement repair of run signoff-8 timed with the platform's values and left
+# +121.8 ps, where the table gives +110.0 ps on the same database.
+source $::env(LAYER_PARASITICS_FILE)
+
 # setup repair at the placement margin
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose

@@ -22,7 +22,7 @@ proc fail {message} {
 if {$stage ni {place cts grt}} {
     fail "STAGE must be place, cts or grt"
 }
-foreach file [list $odb $sdc $layer_rc $platform/setRC.tcl] {
+foreach file [list $odb $sdc $layer_rc] {
     if {![file exists $file]} {
         fail "no file $file"
     }
@@ -61,11 +61,8 @@ if {$stage in {cts grt}} {
 source $layer_rc
 switch $stage {
     place {
-        # The flow's detailed placement step reads the platform's setRC.tcl after the project's table, so the
-        # placement repair timed with the platform's values. This row does the same.
-        source $platform/setRC.tcl
         estimate_parasitics -placement
-        set parasitics "placement estimate, the platform's setRC.tcl"
+        set parasitics "placement estimate, [file tail $layer_rc]"
     }
     cts {
         # as the tree stage's pre-hook sets it
