@@ -63,13 +63,16 @@ CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 CHECK_THREADS = 4
 CHECK_OPENROAD = timeout 1800 openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: scan-shift four-state clock-tree layer-rc layer-rc-check test-checks signoff
+.PHONY: scan-shift four-state intake-cases clock-tree layer-rc layer-rc-check test-checks signoff
 
 scan-shift:
 	THREADS=$(CHECK_THREADS) bash scripts/scan_shift.sh $(FINAL_ODB) build/scan_shift
 
 four-state:
 	bash scripts/four_state.sh rtl build/four_state
+
+intake-cases:
+	bash tests/intake_cases/run.sh build/intake_cases
 
 clock-tree:
 	status=0; \
