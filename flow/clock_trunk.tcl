@@ -1,5 +1,5 @@
-# Clock distribution above the nodes: a root buffer at the clk pin in the south-west corner, a trunk on M6 and
-# M7 to a split buffer, one branch level, and taps that each serve a cluster of nearby nodes. A node is a clock
+# Clock distribution above the nodes: a root buffer beside the clock pin, a trunk on M6 and M7 to a split buffer,
+# one branch level, and taps that each serve a cluster of nearby nodes. A node is a clock
 # gate (or clone), or a group buffer that stands for a gate over ungated registers, so that every register sits
 # the same number of levels below a tap. The tree builder is then told to build only below the taps and the
 # nodes (-clk_nets), and leaves everything above them as it is. Sourced by pre_cts.tcl after the gates are
@@ -92,8 +92,10 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 }
 set clk_net [$port getNet]
 set pin_x [[$port getBBox] xMin]
+set pin_y [[$port getBBox] yMin]
 
 # The west region ends at the west edge of the macros of CLOCK_BAND_MACROS, and the band lies between their two rows.
+# With CLOCK_BAND_MACROS empty there is no band, and the west region covers the whole core.
 set bank_west ""
 set band_bottom ""
 set band_top ""
@@ -123,7 +125,9 @@ foreach inst [$block getInsts] {
         set band_top [$box yMin]
     }
 }
-if {$bank_west eq "" || $band_bottom eq "" || $band_top eq ""} {
+if {[llength $::env(CLOCK_BAND_MACROS)] == 0} {
+    set bank_west [expr {[[$block getDieArea] xMax] + 1}]
+} elseif {$bank_west eq "" || $band_bottom eq "" || $band_top eq ""} {
     utl::error FLW 782 "no two rows of macros match CLOCK_BAND_MACROS: no band for the clock trunk"
 }
 
@@ -196,7 +200,7 @@ foreach region {west band} {
 
 # Taps: the nodes are split by location into clusters of at most CLOCK_TAP_NODES, each under a tap buffer at its
 # register centroid. CLOCK_BRANCHES branch buffers, each at the centroid of its taps, hang on the split
-# buffer's net. The root sits at the pin, and
+# buffer's net. The root sits at the core's nearest point to the pin, and
 # its net runs on M6 and M7 to the split, at the register centroid of the whole block.
 proc weighted_centre {iterms} {
     set sum_x 0.0
@@ -275,8 +279,8 @@ foreach cluster $clusters {
 
 # The split buffer drives the branch buffers; each branch buffer drives its taps.
 lassign [weighted_centre $all_nodes] split_x split_y total_registers
-set root_x [expr {max($pin_x, [$core xMin] + $margin)}]
-set root_y [expr {[$core yMin] + $margin}]
+set root_x [expr {min(max($pin_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+set root_y [expr {min(max($pin_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
 set trunk [trunk_buffer $block $trunk_master clock_trunk_root $clk_net $root_x $root_y]
 set split [trunk_buffer $block $trunk_master clock_trunk_split $trunk $split_x $split_y]
 

@@ -38,6 +38,7 @@ export PLACE_SETUP_MARGIN = 120
 # share for the repairs of later stages.
 export SLVT_CONE_SLACK = 170
 export SLVT_CONE_RESERVE = 5
+export SLVT_CONE_REGISTERS =
 # Placement's repair buffered nets of up to 95 loads to the 320 ps slew limit on estimated wires, and 161 pins
 # ended up to 83 ps over it once routed (run signoff-1), so design repair keeps a margin.
 export SLEW_MARGIN = 30
@@ -85,6 +86,12 @@ export MACRO_CLOCK_TRIMS = 4
 export MACRO_CLOCK_PASSES = 4
 export HOLD_SLACK_MARGIN = 20
 export PORT_HOLD_MARGIN = 30
+# The block sets CLOCK_PORT. With no band macros the trunk's taps cover the whole core as one region, and with no
+# loop registers no branch buffer is kept for them.
+export CLOCK_PORTS = $(CLOCK_PORT)
+export PORT_HOLD_EXCLUDE = $(CLOCK_PORTS)
+export CLOCK_BAND_MACROS =
+export CLOCK_LOOP_REGISTERS =
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -46,7 +46,9 @@ foreach inst [$block getInsts] {
     $stand_in setPlacementStatus PLACED
     lappend ::macro_clock_stand_ins [list $stand_in $pins]
 }
-if {[llength $::macro_clock_stand_ins] == 0} {
+# a block without macros has no stand-ins
+set macros [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {$macros > 0 && [llength $::macro_clock_stand_ins] == 0} {
     utl::error FLW 752 "no macro clock pin found"
 }
 detailed_placement {*}$::env(LEGALIZE_ARGS)

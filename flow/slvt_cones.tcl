@@ -1,5 +1,9 @@
 # The cones of the design's critical registers are mapped to SLVT where their placed slack is short, worst
 # first, while the SLVT share stays a reserve below its limit for the repairs of later stages.
+if {[llength $::env(SLVT_CONE_REGISTERS)] == 0} {
+    utl::info FLW 789 "SLVT cones: SLVT_CONE_REGISTERS is empty, no cone mapped"
+    return
+}
 estimate_parasitics -placement
 
 set cone_pins [get_pins -of_objects [get_cells $::env(SLVT_CONE_REGISTERS)] -filter "direction==input"]
