@@ -406,3 +406,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,106 (sign-off)
      - :doc:`signoff-8`
+   * - trunk-1 (de7b596 flow)
+     - tree stage on signoff-8's placement without a band
+       (``CLOCK_BAND_MACROS`` empty), 2 threads, and the pre-tree hook
+       with the band before and after the change (same database)
+     - +32.5 before the tree's repair, +28.1 after it
+     - 0.0 after the tree's repair
+     - +9.4 after the tree (6,904 hold cells)
+     - not run
+     - not run
+     - not measured
+     - :doc:`trunk-1`
