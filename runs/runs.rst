@@ -1,5 +1,4 @@
-=========
-Run table
+==Run table
 =========
 
 Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros), 8 threads unless its record gives another count. Slack is at the slow corner (SS, 0.63 V, 100 C) with the flow constraints (uncertainty and 5% derate in), after the stage's own repair, without the stage margin. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
@@ -417,3 +416,15 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-3`
+=======
+   * - trunk-1 (de7b596 flow)
+     - tree stage on signoff-8's placement without a band
+       (``CLOCK_BAND_MACROS`` empty), 2 threads, and the pre-tree hook
+       with the band before and after the change (same database)
+     - +32.5 before the tree's repair, +28.1 after it
+     - 0.0 after the tree's repair
+     - +9.4 after the tree (6,904 hold cells)
+     - not run
+     - not run
+     - not measured
+     - :doc:`trunk-1`
