@@ -273,16 +273,16 @@ foreach cluster $clusters {
     incr index
 }
 
-# The split buffer drives the branch buffers; each branch buffer drives its taps.
+# The split buffers drive the branch buffers; each branch buffer drives its taps.
 lassign [weighted_centre $all_nodes] split_x split_y total_registers
 set root_x [expr {max($pin_x, [$core xMin] + $margin)}]
 set root_y [expr {[$core yMin] + $margin}]
 set trunk [trunk_buffer $block $trunk_master clock_trunk_root $clk_net $root_x $root_y]
-set split [trunk_buffer $block $trunk_master clock_trunk_split $trunk $split_x $split_y]
 
-# One branch buffer serves the loop's taps and one the band's, and the other taps of the west region are cut
-# into strips of equal count from south to north, one a branch buffer. Halving by the wider side made strips
-# that ran the whole height of the west region beside one along the band (runs/cts-5.rst).
+# One branch buffer serves the loop's taps and one the band's, and the other taps of the west region are split
+# by location into compact groups of equal count, one a branch buffer. Strips of equal count from south to north
+# ran 124 to 219 um on the branch nets of run signoff-8 and gave the taps at their far ends up to 148 ps of input
+# slew.
 set loop_taps {}
 set band_taps {}
 set west_taps {}
@@ -293,27 +293,50 @@ foreach tap $taps {
     } elseif {$x >= $bank_west} {
         lappend band_taps [$inst findITerm A]
     } else {
-        lappend west_taps [list $y [$inst findITerm A]]
+        lappend west_taps [$inst findITerm A]
     }
 }
 set branches {}
-set strips $::env(CLOCK_BRANCHES)
+set west_branches $::env(CLOCK_BRANCHES)
 foreach group [list $loop_taps $band_taps] {
     if {[llength $group]} {
         lappend branches $group
-        incr strips -1
+        incr west_branches -1
     }
 }
-set west_taps [lmap item [lsort -real -index 0 $west_taps] {lindex $item 1}]
-set strip_taps [expr {int(ceil([llength $west_taps] / double(max($strips, 1))))}]
-for {set first 0} {$first < [llength $west_taps]} {incr first $strip_taps} {
-    lappend branches [lrange $west_taps $first [expr {$first + $strip_taps - 1}]]
+if {[llength $west_taps]} {
+    set branch_taps [expr {int(ceil([llength $west_taps] / double(max($west_branches, 1))))}]
+    lappend branches {*}[split_by_location $west_taps $branch_taps]
 }
+# The branches are cut by location into CLOCK_SPLITS sets of equal count along the wider side, each set under a
+# split buffer of its own at the split point. One split buffer over six branches drove 285 um of net and gave
+# the branch buffers 75 to 123 ps of input slew at SS.
+set keyed {}
+foreach branch $branches {
+    lappend keyed [list {*}[centre_of $branch] $branch]
+}
+set xs [lmap item $keyed {lindex $item 0}]
+set ys [lmap item $keyed {lindex $item 1}]
+set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+set keyed [lsort -real -index $axis $keyed]
+set splits [expr {max(1, min($::env(CLOCK_SPLITS), [llength $keyed]))}]
+set split_nets [dict create]
+for {set part 0} {$part < $splits} {incr part} {
+    set name [expr {$part == 0 ? "clock_trunk_split" : "clock_trunk_split_$part"}]
+    set net [trunk_buffer $block $trunk_master $name $trunk $split_x $split_y]
+    set first [expr {$part * [llength $keyed] / $splits}]
+    set last [expr {($part + 1) * [llength $keyed] / $splits - 1}]
+    foreach item [lrange $keyed $first $last] {
+        dict set split_nets [lindex $item 2] $net
+    }
+}
+set split_net_list [lsort -unique [dict values $split_nets]]
+
 set branch_nets {}
 set index 0
 foreach branch $branches {
     lassign [centre_of $branch] x y
-    set net [trunk_buffer $block $trunk_master clock_branch_$index $split $x $y]
+    set net [trunk_buffer $block $trunk_master clock_branch_$index [dict get $split_nets $branch] $x $y]
     foreach iterm $branch {
         $iterm connect $net
     }
@@ -328,7 +351,7 @@ if {[llength [sinks_of $clk_net]] != 1} {
 # table allows 0.032 um or 0.16 um and more on M6 and M7, and its deck forbids even multiples of the minimum
 # width (M6.W.3, 8 markers on the trunk of run signoff-2).
 create_ndr -name clock_trunk -width {M1:M7 *1} -spacing {M1:M5 *1 M6:M7 *2}
-foreach net [concat [list $clk_net $trunk $split] $branch_nets] {
+foreach net [concat [list $clk_net $trunk] $split_net_list $branch_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -361,5 +384,5 @@ foreach tap $taps {
     utl::info FLW 786 [format "%s at (%.1f, %.1f): %d nodes, %d registers%s" [$inst getName] [expr {$x / $dbu}] \
         [expr {$y / $dbu}] $count $registers [expr {$in_loop ? ", loop" : ""}]]
 }
-utl::info FLW 784 [format "clock trunk: split at (%.1f, %.1f), %d branch buffers, %d taps, %d group buffers, %d tree nets" \
-    [expr {$split_x / $dbu}] [expr {$split_y / $dbu}] [llength $branch_nets] [llength $taps] $groups [llength $tree_nets]]
+utl::info FLW 784 [format "clock trunk: %d split buffers at (%.1f, %.1f), %d branch buffers, %d taps, %d group buffers, %d tree nets" \
+    $splits [expr {$split_x / $dbu}] [expr {$split_y / $dbu}] [llength $branch_nets] [llength $taps] $groups [llength $tree_nets]]

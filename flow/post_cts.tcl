@@ -31,21 +31,28 @@ utl::info FLW 765 "$reconnected cloned clock gates given their original's clock 
 # Where the tree builder's first buffer below a node stands away from it, the node, a clock gate or a group
 # buffer, drives that wire (a gate clone 23 um away took 70 ps, against 35 beside its buffer). Such a node moves
 # beside the buffer, so that the tap's buffer drives the longer wire instead.
+proc node_output {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm GCLK]
+    }
+    if {[string match clock_group_* [$inst getName]]} {
+        return [$inst findITerm Y]
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm GCLK]
-    } elseif {[string match clock_group_* [$inst getName]]} {
-        set output [$inst findITerm Y]
-    } else {
+    set output [node_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [input_loads [$output getNet]]
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
@@ -72,20 +79,13 @@ if {$gate_master eq "NULL" || $group_master eq "NULL"} {
 }
 set flattened 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm GCLK]
-        set master $gate_master
-    } elseif {[string match clock_group_* [$inst getName]]} {
-        set output [$inst findITerm Y]
-        set master $group_master
-    } else {
+    set output [node_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
+    set master [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_master : $group_master}]
     set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [input_loads $net]
     if {[llength $loads] != 1} {
         continue
     }
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set leaf_net [[$first findITerm Y] getNet]
-    set leaves [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set leaves [input_loads $leaf_net]
     set all_buffers [expr {[llength $leaves] > 0 && [llength $leaves] <= $::env(CLOCK_NODE_LEAVES)}]
     foreach iterm $leaves {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {

@@ -168,8 +168,9 @@ while {[llength $pending]} {
 }
 
 # Stage delays of the budget, from each register's clock path traced back to the port. The stages end at the
-# root buffer's output, the split buffer's input, the tap buffer's input, the node's input and output (clock
-# gate or group buffer) and the register pin, as the plan's insertion lines count them.
+# root buffer's output (root), the split buffer's input (trunk), the tap buffer's input (split and branch), the
+# node's input (tap) and output (node, a clock gate or group buffer) and the register pin (leaves), as the plan's
+# insertion lines count them.
 proc input_net_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -191,8 +192,9 @@ proc driver_iterm {net} {
     }
     return NULL
 }
-set stage_names {root split tap node_in node_out pin}
-set stage_lines [dict create root 45 split 60 tap 95 node_in 45 node_out 40 pin 45]
+set stage_names {root trunk branch tap node leaves}
+set stage_lines [dict create root 45 trunk 60 branch 95 tap 45 node 40 leaves 45]
+set budget [tcl::mathfunc::double [expr [join [dict values $stage_lines] +]]]
 set stage_sums [dict create]
 set stage_worst [dict create]
 set traced 0
@@ -202,7 +204,7 @@ foreach arrival $arrivals {
     if {$kind ne "register"} continue
     set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
     set net [input_net_of $inst]
-    set marks [dict create pin $time]
+    set marks [dict create leaves $time]
     set steps 0
     while {$net ne "NULL" && $steps < 40} {
         incr steps
@@ -213,19 +215,19 @@ foreach arrival $arrivals {
         set master_name [[$cell getMaster] getName]
         set output [get_property [get_pins $cell_name/[[$driver getMTerm] getName]] arrival_max_rise]
         if {[string match ICG* $master_name] || [string match clock_group_* $cell_name]} {
-            if {![dict exists $marks node_out]} {
-                dict set marks node_out $output
+            if {![dict exists $marks node]} {
+                dict set marks node $output
                 set input_net [input_net_of $cell]
                 foreach iterm [$cell getITerms] {
                     if {[$iterm getNet] eq $input_net && [$iterm isInputSignal]} {
-                        dict set marks node_in [get_property [get_pins $cell_name/[[$iterm getMTerm] getName]] arrival_max_rise]
+                        dict set marks tap [get_property [get_pins $cell_name/[[$iterm getMTerm] getName]] arrival_max_rise]
                     }
                 }
             }
         } elseif {[string match clock_tap_* $cell_name]} {
-            dict set marks tap [get_property [get_pins $cell_name/A] arrival_max_rise]
-        } elseif {[regexp {^clock_trunk_(split|west|band)$} $cell_name]} {
-            dict set marks split [get_property [get_pins $cell_name/A] arrival_max_rise]
+            dict set marks branch [get_property [get_pins $cell_name/A] arrival_max_rise]
+        } elseif {[regexp {^clock_trunk_(split|west|band)(_[0-9]+)?$} $cell_name]} {
+            dict set marks trunk [get_property [get_pins $cell_name/A] arrival_max_rise]
         } elseif {$cell_name eq "clock_trunk_root"} {
             dict set marks root $output
         }
@@ -237,9 +239,11 @@ foreach arrival $arrivals {
     }
     incr traced
     set previous 0.0
+    set delays {}
     foreach stage $stage_names {
         set delay [expr {[dict get $marks $stage] - $previous}]
         set previous [dict get $marks $stage]
+        lappend delays $delay
         if {![dict exists $stage_sums $stage]} {
             dict set stage_sums $stage 0.0
         }
@@ -248,14 +252,19 @@ foreach arrival $arrivals {
             dict set stage_worst $stage $delay
         }
     }
+    if {![info exists latest_stages] || $time > [lindex $latest_stages 0]} {
+        set latest_stages [list $time $name $delays]
+    }
 }
 puts "clock_tree: stages over $traced registers traced to the port, $untraced with a stage missing"
-puts [format "%-10s %10s %10s %10s" stage "mean (ps)" "max (ps)" "line (ps)"]
+puts [format "%-10s %10s %10s %10s %10s" stage "mean (ps)" "max (ps)" "latest (ps)" "line (ps)"]
 if {$traced} {
-    foreach stage $stage_names {
-        puts [format "%-10s %10.1f %10.1f %10s" $stage [expr {[dict get $stage_sums $stage] / $traced}] \
-            [dict get $stage_worst $stage] [dict get $stage_lines $stage]]
+    foreach stage $stage_names delay [lindex $latest_stages 2] {
+        puts [format "%-10s %10.1f %10.1f %10.1f %10s" $stage [expr {[dict get $stage_sums $stage] / $traced}] \
+            [dict get $stage_worst $stage] $delay [dict get $stage_lines $stage]]
     }
+    puts [format "%-10s %10s %10s %10.1f %10.0f" total "" "" [lindex $latest_stages 0] $budget]
+    puts "clock_tree: latest register traced, [lindex $latest_stages 1]"
 }
 
 # report
@@ -311,6 +320,14 @@ if {[llength $sink_arrivals]} {
     puts [format "clock_tree: insertion %.1f ps, limit %s ps, %s" $insertion $insertion_limit $verdict]
     if {$verdict ne "pass"} {
         lappend failures [format "insertion %.1f ps over %s ps at %s" $insertion $insertion_limit [lindex $latest 2]]
+    }
+    # The plan's stage lines add up to 330 ps at SS, which keeps 20 ps of the limit in reserve.
+    if {$corner eq "WC" && [info exists budget]} {
+        set verdict [expr {$insertion <= $budget ? "pass" : "FAIL"}]
+        puts [format "clock_tree: insertion %.1f ps, stage budget %.0f ps, %s" $insertion $budget $verdict]
+        if {$verdict ne "pass"} {
+            lappend failures [format "insertion %.1f ps over the stage budget of %.0f ps at %s" $insertion $budget [lindex $latest 2]]
+        }
     }
     set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
     puts [format "clock_tree: skew %.1f ps, limit %s ps, %s" $skew $skew_limit $verdict]
