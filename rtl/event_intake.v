@@ -12,11 +12,11 @@ module event_intake #(
     input cfg_enable,
 
     input send_req_valid,
-    output reg send_req_ready,
+    output send_req_ready,
     input [63:0] send_req_data,
 
     input ack_valid,
-    output reg ack_ready,
+    output ack_ready,
     input [127:0] ack_data,
 
     input fire_valid,
@@ -92,13 +92,19 @@ module event_intake #(
     wire [1:0] send_held_next = send_held + {1'b0, send_accept} - {1'b0, send_take};
     wire [1:0] send_fill = send_held - {1'b0, send_take};
 
+    // The readies are masked by the synchronized reset itself, so that no word is taken at the first edge of the
+    // reset, before their registers have cleared.
+    reg send_ready_registered;
+
     always @(posedge clk) begin
         if (rst) begin
-            send_req_ready <= 1'b0;
+            send_ready_registered <= 1'b0;
         end else begin
-            send_req_ready <= accepting & (send_held_next < SEND_SLOTS);
+            send_ready_registered <= accepting & (send_held_next < SEND_SLOTS);
         end
     end
+
+    assign send_req_ready = send_ready_registered & ~rst;
 
     // ack sequence numbers and the last ack of each qp bucket
     reg [7:0] ack_sequence;
@@ -318,16 +324,20 @@ module event_intake #(
     // of the east-edge path. it leaves room for the word in the port register
     // and one more handshake.
     reg [6:0] ack_held;
+    reg ack_ready_registered;
 
     always @(posedge clk) begin
         if (rst) begin
             ack_held <= 7'd0;
-            ack_ready <= 1'b0;
+            ack_ready_registered <= 1'b0;
         end else begin
             ack_held <= ack_held + {6'd0, ack_port_valid} - {6'd0, ack_take};
-            ack_ready <= accepting & ({1'b0, ack_held} + {7'd0, ack_port_valid} + {7'd0, ack_ready} < ACK_CAPACITY);
+            ack_ready_registered <= accepting &
+                ({1'b0, ack_held} + {7'd0, ack_port_valid} + {7'd0, ack_ready_registered} < ACK_CAPACITY);
         end
     end
+
+    assign ack_ready = ack_ready_registered & ~rst;
 
     // timer queue, fire part and continuation part
     wire fire_head_valid;
