@@ -8,9 +8,15 @@ are kept. Each fault changed the plan, and
 *Telde-RTX specification* holds the result. DR-1 to DR-11 come from that
 review. DR-12 to DR-16 were found in later work on the plan, DR-17 in
 the bench after RTL freeze, and DR-18 and DR-19 in the trace of the
-workload's idle issue cycles and in the arbitration model of its fix. RV-1 to RV-7 come from the review of the plan's
-revision after the first full runs, and CR-1 to CR-7 from a review of the
-detailed design of that revision (the completion word in W1, the SLVT cones
+workload's idle issue cycles and in the arbitration model of its fix.
+DR-20 to DR-30 come from a review of the intake change of release 1.1 by a
+reviewer with no part in it, from the requirements and the specification
+alone. Each of its high and medium findings was then settled against the
+RTL with directed cases at the ports (``make intake-cases``). Only DR-27
+changed the RTL. The others changed the specification, DR-22 leaves a known
+weakness, and DR-26 and DR-29 rest on reading the RTL. RV-1 to RV-7 come
+from the review of the plan's revision after the first full runs, and CR-1
+to CR-7 from a review of the detailed design of that revision (the completion word in W1, the SLVT cones
 and the clock distribution) by working cases in tree trials. The review
 found no fault in the completion word (every completing case with the head
 anywhere, the credits of the seven-entry queue, the RV-4 case) or in the
@@ -225,6 +231,162 @@ or run has not been run yet (planned).
      - arbitration model, whose requester with the turn waits at most five
        cycles (counterexample run ``arbiter_tie_break``)
      - model passes (run rate-2); no bench case yet
+   * - DR-20
+     - QP 5 is OPEN with WR 0x11 (PSNs 100 to 107) and ``grant_ready`` is
+       low with the grant queue full. A CLOSE for QP 5 waits in the skid,
+       and an ACK for QP 5 with P = 108 accepted four cycles later could
+       issue first and complete the WR DONE in place of FLUSHED. The
+       specification promised handshake order beyond 3 cycles but gave no
+       rule that keeps an ACK behind an older send of its QP.
+     - high
+     - none in the RTL, which already holds an ACK event at the head while
+       the skid holds an older send for its QP. The specification states
+       that rule and now gives handshake order at any distance, the send
+       first at the same edge.
+     - intake case ``ack_after_send`` (FLUSHED, then the ACK ignored). The
+       variant with every output ready is not simulated.
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-21
+     - ACKs for QPs 0 and 65 (both in entry 0) every cycle and a SEND for
+       QP 0 accepted at edge 5. A send that waits until its entry is clear
+       finds entry 0 pending at every edge and is never granted.
+     - high
+     - none in the RTL, where a send waits only for the newest ACK event
+       of its entry accepted before it. The specification states the
+       table's contents and this rule.
+     - intake case ``send_in_ack_stream`` (160 ACK events in 160 cycles,
+       SENDs for QPs 0 and 130 granted after 6 and 7 cycles)
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-22
+     - An ACK for QP 65 (entry 0, bank 1) accepted at edge -1 is held a
+       cycle by the bank rule, and a SEND for QP 0 (entry 0) accepted at
+       edge 0 is granted after 7 cycles, where the specification said 6.
+       Second case: a NAK for QP 65 waits at the ACK head with
+       ``rtx_ready`` low and the retransmit credit spent. A SEND for QP 0,
+       with its bank idle and the grant port ready, is granted only after
+       ``rtx_ready`` rises.
+     - high
+     - specification: 6 cycles in the plain case and 7 when the ACK is held
+       a cycle, with no cycle in reserve. An untaken ACK event in the
+       send's own entry is contention for the order table, and while it
+       waits for output credit the send's wait has no bound. The RTL is not
+       changed, and the coupling stands as a known weakness. An exact wait
+       for each QP would remove it at far larger area.
+     - intake cases ``entry_wait_bank_held`` (6 and 7 cycles) and
+       ``entry_wait_nak_stall``, which holds the second case to the limit of
+       7
+     - ``entry_wait_bank_held`` passed at 802ec44. ``entry_wait_nak_stall``
+       fails there (grant after 65 cycles, set by when ``rtx_ready`` rose)
+       and stays in as a listed miss.
+   * - DR-23
+     - An ACK for QP 65 (entry 0) issues in the lookup cycle of a SEND for
+       QP 0. The specification did not say whether that ACK still counts
+       or how a waiting send learns that it may go, and its readings gave
+       6 cycles, 7 cycles, or no grant until another ACK of entry 0 came.
+     - medium
+     - specification: an ACK event that issues in the lookup cycle counts
+       as gone, and a waiting send is eligible from the cycle after its
+       recorded ACK event issues, from the slot's registered wait bit. RTL
+       unchanged.
+     - plain part of ``entry_wait_bank_held`` (6 cycles). Alternating ACKs
+       and SENDs for one QP are not simulated.
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-24
+     - 64 ACK events for QP 0 held by a full completion queue, the 64th
+       advancing base of a full window, then a SEND for QP 0. A 6-bit count
+       per entry wraps to zero and the send is refused WINDOW_FULL. A
+       sequence number without a pending bit aliases after 65 ACK events
+       of other entries and holds a send for an ACK long gone. The
+       specification gave neither the capacity nor the entry's contents.
+     - medium
+     - specification: the ACK source holds at most 64 events not yet
+       issued, and an entry is a pending bit and the 8-bit number of its
+       newest ACK event, set at edge a+1 for an ACK accepted at edge a and
+       cleared when that event issues. RTL unchanged.
+     - intake case ``entry_capacity`` (64 ACK events held, GRANTED after the
+       64th, no aliasing after 366 ACK events). An ACK accepted just before
+       a send is seen by its lookup by reading the RTL, not simulated.
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-25
+     - A1 and A2 for QP 0 (window full, A2 advances base) held by the
+       completion credit. A1 issues at the edge at which a SEND for QP 0 is
+       accepted. A no-pending flag that masks the taken entry at every take
+       reads clear, and the send issues ahead of A2 with WINDOW_FULL.
+     - medium
+     - specification: the flag is loaded with the pending vector as it will
+       stand after the edge, the taken entry clear only when the taken ACK
+       was its newest. RTL unchanged, and the RTL-freeze entry's wording
+       corrected.
+     - intake case ``flag_after_take`` (GRANTED after A2)
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-26
+     - A SEND for QP 0 (bank 0) accepted at edge 0, while a send for bank 1,
+       an ACK for bank 2, a continuation for bank 3 and a timer event for
+       bank 1 issue first by the rotation, is granted at edge 8, or 9 in a
+       variant, under the interface's "no other event for the same bank".
+       A flushing completion with an entry pending comes after 7 cycles,
+       not the 6 stated.
+     - medium
+     - specification: without contention means no other event eligible at
+       I1 between the transfer and the issue and no ACK event in the send's
+       entry. The figures with an entry pending are tabulated. RTL
+       unchanged.
+     - read from the RTL's rotation
+     - not simulated
+   * - DR-27
+     - ``rst_n`` falls between edges 12 and 13 while both ports offer
+       words. The ready registers clear only at edge 15, so they stay high
+       in the cycle in which the synchronized reset is asserted, and a send
+       and an ACK are taken at edge 15 by logic in reset. The interface also
+       had the valids low through the whole reset and a grant for every
+       accepted send.
+     - medium
+     - RTL: ``send_req_ready`` and ``ack_ready`` masked by the synchronized
+       reset. Specification: words taken at the first two edges after
+       ``rst_n`` falls are lost, an output valid can fall at the third edge
+       without a transfer, every accepted event and untransferred output
+       word is discarded, the readies rise after the 260th edge that samples
+       ``rst_n`` high and the first send is granted after 5 cycles.
+     - intake case ``reset_mid_traffic``, the four-state reset check
+     - failed on the RTL of release 1.1, passed at 802ec44 with the
+       four-state check; not yet through the flow
+   * - DR-28
+     - ACKs for QP 4 at edges 9 and 10 and for QP 8 at 11 to 13 (bank 0),
+       and a SEND for QP 0 at edge 10. The send is stopped in its lookup
+       cycle, passed over, held back by the tie-break and passed over
+       again. Whether it held the turn meanwhile, whether the pass-over
+       count restarts, and what "an event of the held QP" meant were open,
+       and one reading gave six cycles against the five stated.
+     - medium
+     - specification: a requester holds the turn only while eligible, the
+       pass-over mark clears in a cycle in which nothing issues or the
+       requester with the turn is clear, a freeing event is one of another
+       bank, and the five cycles count from the first eligible cycle. RTL
+       unchanged.
+     - intake case ``pass_over`` (five cycles after the lookup cycle, grant
+       after 11). The arbitration model has no lookup cycle and was not run
+       on this case.
+     - passed at 802ec44 (``make intake-cases``)
+   * - DR-29
+     - The tie-break did not say which head goes first when both next
+       events are for another bank or neither qualifies, nor whether an ACK
+       in the port register counts as the word behind the FIFO head. Only
+       throughput depends on it.
+     - low
+     - specification: the rotation decides, and the next ACK event is the
+       first spare register behind the head, never the port register or
+       the register file. RTL unchanged.
+     - read from the RTL; sustained phases of ``test=workload``
+     - not simulated as a directed case
+   * - DR-30
+     - Wording. *Parameters* called the 64-entry hashed table one per QP
+       and gave no cell count for release 1.1, ``regfile_fifo`` was named
+       only in the RTL-freeze table, and *Pipeline* and the interface named
+       the pending-ACK condition differently and not by entry.
+     - low
+     - specification wording. The 58,887 cells of run signoff-8 are given.
+     - none needed
+     - in the specification
    * - RV-1
      - The trunk drawn at twice the M6 minimum width (0.064 um). The kit's
        deck flags even multiples of the minimum width on M6 (M6.W.3) and
@@ -391,3 +553,9 @@ over the macros, pins per edge, the macro read path, the trunk speed, the
 the init sweep, both resets together, the ring and shift port budgets, the
 loop bypass at distances one and two, the event word widths and static IR
 drop.
+
+The review of the intake change found no fault in the three-slot skid with
+its registered ready, the deferral registers of the tie-break, the absence
+of deadlock with both port sources full, the spread of each order-table
+entry's 16 QPs over all four banks, two sends in a row that each find an
+entry pending (6 cycles each), and ``ring_rst_n`` alone.

@@ -13,9 +13,10 @@ Ports
 =====
 
 Every input goes first into a register at its pin, and every output,
-ready included, leaves from a register at its pin. A budget is the delay
-outside the block, counted from the mean clock arrival at its registers, and
-applies to every signal of the interface in ``func`` mode. In ``shift`` mode
+ready included, leaves from a register at its pin. The two readies are then
+masked by the synchronized reset, itself a register output. A budget is the
+delay outside the block, counted from the mean clock arrival at its
+registers, and applies to every signal of the interface in ``func`` mode. In ``shift`` mode
 every port has 4,000 ps. Drivers are BUFx2_ASAP7_75t_R and loads 5 fF.
 
 .. list-table::
@@ -229,7 +230,8 @@ The rules below hold for every stream port, in both directions.
 
 * Valid never waits for ready. No valid depends combinationally on a ready.
 * Once valid is asserted it stays asserted, and the data stays unchanged,
-  until the transfer.
+  until the transfer. Only ``rst_n`` can end it without a transfer (see
+  *Reset seen at the ports*).
 * Ready comes from a register and may be high while valid is low. It may
   fall without a transfer.
 * The block samples input data only at a transfer.
@@ -305,7 +307,8 @@ Grant
 -----
 
 Exactly one grant is given for every accepted send request, whatever its
-opcode.
+opcode, unless ``rst_n`` discards the request before its grant is
+transferred.
 
 .. list-table:: ``grant_data``
    :header-rows: 1
@@ -525,9 +528,11 @@ write to a read-only register ends with status ERROR and writes nothing.
 Latencies
 =========
 
-The figures hold without contention, with the output ready high, the queues
-empty and no other event for the same bank. They count cycles from the edge
-of the input transfer to the first edge at which the output valid is high.
+The figures hold without contention: no other event is eligible at I1
+between the input transfer and the event's issue, the output ready is high,
+its queue is empty and no ACK event is pending in the order-table entry of a
+send (QP bits 5:0 XOR bits 9:6). They count cycles from the edge of the
+input transfer to the first edge at which the output valid is high.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +554,43 @@ of the input transfer to the first edge at which the output valid is high.
      - 6
      -
 
-A send that arrives while an ACK event waits in the order table reaches its
-grant in 6 cycles, since its order lookup then takes a cycle of its own.
+An ACK event pending in another entry of the order table costs a send, OPEN
+or CLOSE its lookup cycle, so the grant comes after 6 cycles and a flushing
+completion after 7. An older ACK event pending in the request's own entry
+delays its issue to the cycle after that event's issue at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - ACK event pending when a send is accepted
+     - send to grant
+     - limit
+   * - none
+     - 5
+     - 7
+   * - in another entry
+     - 6
+     - 7
+   * - in the send's entry, issued in the send's lookup cycle
+     - 6
+     - 7
+   * - in the send's entry, held a cycle by the bank rule
+     - 7
+     - 7
+   * - in the send's entry, waiting for output credit
+     - no bound
+     - 7
+
+An ACK event in the send's own entry is contention for the order table,
+whatever QP of the entry it is for, so the limit's condition excludes it.
+Such an event that issues without waiting for credit still lets the grant
+come within the limit, the 7-cycle row with no cycle in reserve. One that
+waits for output credit sets no bound. A NAK held while ``rtx_ready`` is low
+and the retransmit credit is spent thus holds the sends of all 16 QPs of its
+entry for as long as the packet builder stalls. This is a known weakness of
+the 64-entry order table (see *Telde-RTX specification*, section *Order
+table*).
 
 Throughput is one event a cycle, sustained, when events spread over the banks
 or repeat a QP, including a send and an ACK for the same QP in consecutive
@@ -570,12 +610,11 @@ Requests that meet
      - outcome
    * - two events from one source
      - processed in handshake order
-   * - a send and an ACK for one QP, handshakes at most 3 cycles apart
+   * - a send and an ACK for one QP, handshakes at different edges
        (consecutive cycles included)
-     - either order. The outputs and the final state equal those of one of
-       the two orders. One event a cycle is kept.
-   * - a send and an ACK for one QP, handshakes more than 3 cycles apart
-     - handshake order
+     - handshake order. One event a cycle is kept.
+   * - a send and an ACK for one QP, handshakes at the same edge
+     - the send first
    * - a send and an ACK for different QPs
      - either order, whatever the distance
    * - a timer event and an ACK for one QP
@@ -628,18 +667,27 @@ Minimum reset lengths and the internal effect of each reset are given in
      - during ``rst_n`` and the init sweep
      - during ``ring_rst_n``
    * - ``send_req_ready``, ``ack_ready``
-     - low until the init sweep ends, 256 clk cycles after the synchronized
-       reset is released
+     - low from the second clk edge after ``rst_n`` falls. High again after
+       the 260th clk edge that samples ``rst_n`` high, when the init sweep
+       has ended.
      - normal
    * - ``grant_valid``, ``cpl_valid``, ``rtx_valid``
-     - low
+     - normal through the second clk edge after ``rst_n`` falls, and low
+       from the third until the block produces an output after the sweep. A
+       word still valid before the third edge can be transferred at it.
      - normal
    * - ``ring_out_valid``
      - normal. Ring traffic is forwarded, and accesses to the node end with
        ERROR.
      - low. ``ring_in`` is ignored.
 
-The reset is synchronized by two clk flip-flops, so a ready may stay high for
-up to two clk edges after ``rst_n`` falls. A transfer at those edges is lost
-in the reset. After ``ring_rst_n`` the node is unnumbered until the next ENUM
-packet, and after ``rst_n`` every QP is CLOSED until it is opened.
+The reset is synchronized by two clk flip-flops, so both input ports can
+still take a word at the first two clk edges after ``rst_n`` falls, and
+never later. Such a word is lost in the reset. ``rst_n`` discards every
+accepted event and every output word not yet transferred, so a send
+accepted before the reset acts gets no grant, and an output valid can fall
+without a transfer. The first input transfer after the reset can take place
+at the 261st clk edge that samples ``rst_n`` high, and a send accepted then
+reaches its grant in 5 cycles. After ``ring_rst_n`` the node is unnumbered
+until the next ENUM packet, and after ``rst_n`` every QP is CLOSED until it
+is opened.

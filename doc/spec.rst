@@ -53,12 +53,14 @@ upper 64 bits of the bitmap word are zero. Throughput does not depend on W.
 
 The planned size is 58,182 cells at W = 128, the count of run signoff-2
 (50,298 at the first synthesis). Two changes added the rest: the intake's
-per-QP order table and its send slots (about 280 flip-flops and 3,200 cells,
-run place-3) and the shortened context loop, with its bypass candidates
-loaded in C, the carried thermometers and the registered event ranges (about
-500 flip-flops and 4,400 cells, run place-4). The completion word formed in
-W1 brings the count to 57,171 (run signoff-3). At W = 64 the design has
-45,926 cells (run depth64-1).
+first order table and its two send slots (about 280 flip-flops and 3,200
+cells, run place-3) and the shortened context loop, with its bypass
+candidates loaded in C, the carried thermometers and the registered event
+ranges (about 500 flip-flops and 4,400 cells, run place-4). The completion
+word formed in W1 brought the count to 57,171 (run signoff-3). Release 1.1,
+whose intake has a three-slot send skid and an order table of 64 entries
+shared by hashed QPs, has 58,887 cells (run signoff-8). At W = 64 the design
+has 45,926 cells (run depth64-1).
 
 Units
 =====
@@ -103,7 +105,10 @@ Units
 The top holds the reset synchronizers and the test clock multiplexer.
 Macros, clock gates, the clock multiplexer and synchronizers are reached only
 through the wrappers ``sram_256x128``, ``sram_256x256``, ``sram_64x256``,
-``regfile_64x64``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``. The
+``regfile_64x64``, ``clock_gate``, ``clock_mux`` and ``sync_2ff``. The ACK
+FIFO and the retransmit FIFO are each controlled by ``regfile_fifo``, which
+keeps the head and two spare registers behind it and passes words around the
+register file while it is empty. The
 parallel-prefix modules ``prefix_scan`` and ``serial_compare`` serve the PSN
 window compares, the SACK range masks and the find-first-hole and
 trailing-ones scans.
@@ -212,12 +217,15 @@ G2 at n+5.
 
 A send therefore reaches its grant in 5 cycles against the limit of 7, and an
 ACK or NAK reaches its first retransmit command in 8 cycles against the limit
-of 11. A send that arrives while an ACK is pending in the order table takes
-6 cycles (see *Event intake*). A completion caused by an ACK leaves at edge
-7, because its word is formed in W1 from the X results. Each path keeps at
-least one cycle in reserve for a register stage that layout may need, most
-likely a capture register beside the bank macros. The latencies as seen at
-the ports are tabulated in *Telde-RTX interface*, section *Latencies*.
+of 11. A send that arrives while an entry of the order table is pending
+takes 6 cycles, and 7 when it waits for an ACK event of its own entry that
+the bank rule holds for a cycle (see *Order table*). A completion caused by
+an ACK leaves at edge 7, because its word is formed in W1 from the X
+results. Each path keeps at least one cycle in reserve for a register stage
+that layout may need, most likely a capture register beside the bank
+macros. The send path loses that cycle in the 7-cycle case. The latencies as
+seen at the ports are tabulated in *Telde-RTX interface*, section
+*Latencies*.
 
 Bank schedule and bypass
 ------------------------
@@ -573,13 +581,12 @@ Order
 -----
 
 Events of one source are processed in the order of their handshakes. A send
-and an ACK event for the same QP whose handshakes are at most 3 cycles apart
-may be processed in either order, and the outcome equals one of the two
-orders. Further apart, they are processed in handshake order. Sends and ACK
-events for different QPs are not ordered against each other. A send can
-still wait for an ACK event of another QP that shares its entry of the order
-table (64 entries, selected by QP bits 5:0 XOR bits 9:6), which affects only
-its latency. A timer event
+and an ACK event for the same QP are also processed in the order of their
+handshakes, at any distance, and the send goes first when both handshakes
+are at the same edge. Sends and ACK events for different QPs are not ordered
+against each other. A send can still wait for an older ACK event of another
+QP that shares its entry of the order table, which affects only its latency
+(see *Order table*). A timer event
 and an ACK for one QP may be processed in either order, as may a continuation
 and a new event for its QP, since the continuation checks the state again.
 Grants leave in the processing order of their sends, and completions and
@@ -626,79 +633,182 @@ is then delayed by up to 2^14 ticks but not lost.
 Event intake
 ============
 
-Three sources compete for I1: the ACK source (port, retiming register and
-ACK FIFO), the send source (port and a skid buffer of three slots) and the
-timer event queue, which holds timer events and continuations. A source's
-head event is eligible in a cycle when all of the following hold.
+Three sources compete for I1: the ACK source (port register, then the ACK
+FIFO with its head and spare registers), the send source (port and a skid
+buffer of three slots) and the timer event queues, which hold timer events
+and continuations. A source's head event is eligible in a cycle when all of
+the following hold.
 
 * Its bank rule allows it. An event for a different QP of the same bank as
   the event issued in the previous cycle is not eligible.
 * Every output queue that the event may write has a free credit.
-* An ACK event can claim a free timer event queue entry as its reservation.
+* An event that can post a continuation (NAK, SACK, FATAL_NAK or timer
+  event) can reserve a free entry of the continuation queue. An RTX
+  continuation keeps its own entry.
+* A send does not wait in the order table, and an ACK event is not held by
+  a send of its QP accepted at or before it, as *Order table* states.
 * For the port sources, CONTROL.enable is 1.
 
-Among the eligible sources one issues each cycle. The timer event queue
-presents its queued continuations and its timer events as two requesters, so
+Among the eligible sources one issues each cycle. The timer event queues
+present their continuations and their timer events as two requesters, so
 priority rotates over four: sends, ACK events, continuations and timer
-events. When the requester whose turn it is would be held by the bank rule,
-another requester that the rule allows issues and the held one keeps its
-turn. An event that frees the held requester for the next cycle is
-preferred, which is an event of another bank or of the held QP. The held
-requester is passed over at most once, so a stream of events for one QP
-cannot starve it. In the cycle after it was passed over, while it is still
-held, only a freeing event may issue. Otherwise a cycle is empty only when
-no source has an eligible event. For example, with sends for banks 0, 1, 2,
-3 and ACKs for other QPs in the same bank order, a plain rotation holds each
-ACK behind the send to its bank and issues two events in three cycles. The
-rule above issues the next send in place of the held ACK and the ACK in the
-following cycle, which sustains one event a cycle.
+events. The turn belongs to the first eligible requester from the rotation's
+position, so a send that the order table stops in its lookup cycle, or a
+head that the tie-break below holds back, gives the turn up. When the
+requester with the turn would be held by the bank rule, another requester
+that the rule allows issues and the held one keeps its turn. An event of
+another bank is preferred, because it frees the held requester for the next
+cycle. The held requester is passed over at most once, which a pass-over
+mark records, so a stream of events for one QP cannot starve it. In the cycle after it was passed over, while it
+is still held, only an event of another bank may issue. Such an event is not
+a second pass-over, and the held requester is free of the bank rule in the
+next cycle. The pass-over mark is cleared in any cycle in which nothing
+issues or the requester with the turn is clear, so a requester can be passed
+over again after such a cycle. Otherwise a cycle is empty only when no
+source has an eligible event. For example, with sends for banks 0,
+1, 2, 3 and ACKs for other QPs in the same bank order, a plain rotation holds
+each ACK behind the send to its bank and issues two events in three cycles.
+The rule above issues the next send in place of the held ACK and the ACK in
+the following cycle, which sustains one event a cycle.
 
-A send head and an ACK head for different QPs of one bank, both eligible,
-hold each other for a cycle, whichever issues. The source whose next event
-is for another bank then goes first, because that event fills the next
+A send head and an ACK head for different QPs of one bank, both eligible and
+clear, hold each other for a cycle, whichever issues. The source whose next
+event is for another bank then goes first, because that event fills the next
 cycle and frees the other head. Failing that, a source whose next event
-repeats its QP goes first, which fills the next cycle only. The next event
-of the send source is the second skid slot, counted only when it was
-accepted before the current cycle and does not wait in the order table. The
-next event of the ACK source is the word behind the FIFO head in its spare
-registers. This tie-break does not apply in the cycle after a pass-over, and
-a head that it has held back once is not held back again before it issues,
-so that a stream of sends to one QP cannot starve an ACK of its bank. The
-arbitration model shows that a requester waits at most five cycles while it
-holds the turn.
+repeats its QP goes first, which fills the next cycle only. When both next
+events are for another bank, or neither source goes first by these rules,
+the rotation decides. The next event of the send source is the second skid
+slot, counted only when it was accepted before the current cycle and does not
+wait in the order table. The next event of the ACK source is the first word
+in the FIFO's spare registers behind its head. An ACK event still in the
+port register or in the register file is not counted. This tie-break does
+not apply while the pass-over mark is set, and a head that it has held back
+once is not held back again before it issues, so that a stream of sends to
+one QP cannot starve an ACK of its bank. The arbitration model shows that a
+requester waits at most five cycles while it holds the turn, counted from
+the first cycle in which it is eligible. A send's lookup cycle in which the
+order table stops it comes before that count.
 
 The third skid slot keeps the next send in view in the cycle after a take,
 because ``send_req_ready`` is registered and reopens the port only in that
-cycle. The order table is read once a cycle, for the send accepted in the
-previous cycle, and its result is registered in the slot, so the table read
-stays off the arbitration path. In that first cycle a send at the head of
-the skid is eligible only when no entry of the table is pending, which a
-register tells. Otherwise it is eligible from the next cycle, on the result
-of its lookup, and reaches its grant in 6 cycles. The tie-break likewise
-takes its inputs from registers, the two heads, the second skid slot and the
-word behind the FIFO head.
+cycle. The tie-break likewise takes its inputs from registers, the two
+heads, the second skid slot and the word behind the FIFO head.
 
 Nothing issues before both the context sweep and the deadline sweep have
 finished. With CONTROL.enable at 0, ``send_req_ready`` and ``ack_ready``
 stay low and ACKs already accepted wait, while timer events and
 continuations are still processed.
 
-Timer event queue
------------------
+Order table
+-----------
 
-The queue has 22 entries. An entry is free, queued (an event waiting for
-I1) or reserved (held by an event between I1 and G2). The fire mask writes
-only into free entries. An event issued from the queue keeps its own entry as
-its reservation, and an ACK claims a free entry when it issues. At G2 the
-reservation is either released or, when the event posts a continuation,
-turned into the queued continuation. At most six events lie between I1 and
-G2, so 22 entries leave room for a whole fire mask of 16.
+The order table keeps a send behind the ACK events accepted before it that
+may concern its QP, and the skid keeps an ACK event behind the sends of its
+QP accepted before it. Together they give the order stated in *Order*.
 
-This cannot deadlock. A queued event never needs a second entry, so the
-oldest queued event can issue whenever the output queues have credit, and
-every issued event frees or converts its entry within six cycles. Without the
-reservation rule, 22 queued timer events, each waiting for a free entry while
-``rtx_ready`` was low, would have stopped ACK and timeout processing for good.
+The ACK source numbers each event with an 8-bit sequence number as it leaves
+the port register, at edge a+1 for an event accepted at edge a. The table has
+64 entries, selected by QP bits 5:0 XOR bits 9:6, so each entry serves 16
+QPs spread over the four banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - state
+     - contents
+   * - entry pending bit
+     - set at edge a+1 for an ACK event of the entry accepted at edge a.
+       Cleared when the entry's newest event issues, unless another event of
+       the entry enters in the same cycle.
+   * - entry sequence number
+     - number of the newest ACK event of the entry, written at edge a+1
+   * - slot wait bit and number
+     - the entry's pending bit and number read at the lookup. The bit clears
+       when the event with that number issues.
+   * - slot boundary
+     - number that the next ACK event will receive at the lookup, so the
+       first ACK event accepted at or after the send's own handshake
+   * - no-pending flag
+     - no entry pending after the edge, loaded from the pending vector as it
+       will stand: an ACK event in the port register counts as pending, and
+       an entry whose event issues counts as clear only when that event was
+       the entry's newest. 1 after reset.
+
+The ACK source holds at most 64 accepted events that have not issued, in
+the port register, the FIFO's head and spares and its register file
+together, because ``ack_ready`` is computed from that count. A number is
+compared only while its pending bit is set, and 256 numbers against at most
+64 events in flight never alias.
+
+The table is read once a cycle, for the send accepted in the previous cycle,
+which is that send's lookup cycle. The result is registered in the send's
+skid slot, so the table read stays off the arbitration path. The lookup
+names the newest ACK event of the entry accepted before the send's
+handshake edge, and an ACK event that issues in the lookup cycle counts as
+gone. A send whose entry was pending is eligible from the cycle after that
+event issues, which the slot's registered wait bit tells. ACK events
+accepted later never hold it, so a stream of ACK events to its entry cannot
+starve it. In the lookup cycle itself a send at the head of the skid is
+eligible only when the no-pending flag is 1.
+
+An ACK event at the head of the ACK source is not eligible while a skid slot
+past its lookup cycle holds a send for the same QP (all 10 bits) whose
+boundary is at or before the ACK event's number. An ACK event accepted at the
+same edge as a send therefore follows it.
+
+A send that finds another entry pending loses only its lookup cycle and
+reaches its grant in 6 cycles. A send whose own entry holds an older ACK
+event issues in the cycle after that event at the earliest, so its grant
+comes 5 cycles after the event's issue edge or later. That is 6 cycles when
+the event issues in the send's lookup cycle, and 7 when the bank rule holds
+the event for a cycle, at the limit and with no reserve cycle left. An
+untaken ACK event in the send's own entry is contention for the order table,
+and the requirement's 7 cycles hold without it. With it the wait has no
+bound of its own. An ACK event of the entry that waits for output credit, a
+NAK while ``rtx_ready`` is low and the retransmit credit is spent for
+example, holds a send for any of the entry's 16 QPs for as long as the
+packet builder stalls, and 64 such events that cover the 64 entries hold
+every send. This coupling of grant latency to the retransmit port through a
+shared entry is a known weakness of the 64-entry table. An exact match for
+each QP would remove it at a far larger area.
+
+Timer event queues
+------------------
+
+Timer events and continuations wait in two register queues of the intake.
+The fire mask stays in the timer scan and passes its timer events, through
+one register, one a cycle into a queue of two entries while that queue has
+room. Continuations posted at G2 enter a queue of eight entries, which are
+also the reservations. Each of the eight is free, queued (a continuation
+waiting for I1) or reserved (held by an event between I1 and G2). A NAK,
+SACK, FATAL_NAK or timer event reserves a free entry when it issues, and a continuation that issues keeps its own entry as its
+reservation. At G2 the reservation is either released or, when the event
+posts a continuation, turned into the queued continuation. At most six events
+lie between I1 and G2, so at most six entries are reserved at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - queue
+     - entries
+     - holds
+   * - fire mask, in the timer scan
+     - 16 QPs
+     - expired entries of one deadline row
+   * - timer event queue
+     - 2
+     - timer events, which hold no reservation while they wait
+   * - continuation queue
+     - 8
+     - queued continuations and reservations together
+
+This cannot deadlock. A queued continuation never needs a second entry, so
+the oldest one can issue whenever the output queues have credit, and every
+issued event frees or converts its entry within six cycles. A waiting timer
+event holds no entry, so timer events that wait while ``rtx_ready`` is low
+cannot take the entries that ACK and continuation processing needs (DR-12).
 
 Output queues and flow-through paths
 ------------------------------------
@@ -841,7 +951,12 @@ After ``rst_n`` rises, the init sweep writes zero into all 256 rows of the
 context, bitmap and work-request macros of the four banks in parallel, and
 clears the 64 deadline rows at the same time. The sweep takes 256 clk cycles.
 ``send_req_ready`` and ``ack_ready`` stay low from the reset until the sweep
-ends.
+ends. Both are masked by the synchronized reset after their registers,
+because those registers clear only at the edge after the reset acts, and a
+word taken at that edge would enter logic in reset. ``rst_n`` discards every
+accepted event and every output word not yet transferred. The edges at which
+the ports still work are given in *Telde-RTX interface*, section *Reset seen
+at the ports*.
 
 Clock gating
 ============
@@ -1112,14 +1227,21 @@ from a run report, a review or a failing test, and is listed here with it.
        issued. Run rate-2 measures 1,000.
    * - In the cycle of its order table lookup a send is eligible only
        while no table entry is pending. Otherwise it issues from the next
-       cycle, and its grant takes 6 cycles against the limit of 7.
+       cycle at the earliest, and its grant takes 6 cycles, or 7 when it
+       waits for an ACK event of its own entry that the bank rule holds a
+       cycle, against the limit of 7.
      - Placement of run rate-2: -140.9 ps against the 120 ps margin, with
        the intake's worst path at -77.7 ps over 32 levels from
        ``send_slot_fresh`` through the table read into the arbitration.
-   * - The flag that no order-table entry is pending masks the pending
-       vector with the taken bucket instead of indexing it. The function
-       is unchanged.
+   * - The no-pending flag masks the pending vector with the bit of the
+       taken entry instead of indexing it. Its function, given under
+       *Order table*, is unchanged.
      - The four-state reset check of run signoff-7: the index comes from
        the ACK queue's head word, unknown before the first ACK, so the flag
        and then ``send_req_ready``, ``grant_valid`` and ``cpl_valid`` were
        unknown after reset in simulation.
+   * - ``send_req_ready`` and ``ack_ready`` are masked by the synchronized
+       reset after their registers.
+     - Directed case ``reset_mid_traffic``: both ports took a word at the
+       third clk edge after ``rst_n`` fell, with the logic behind them in
+       reset, because their registers clear only at that edge (DR-27).
