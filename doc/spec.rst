@@ -158,7 +158,7 @@ Pipeline
 
 An event accepted at edge 0 advances one stage an edge. No stage after I1
 ever stalls. I1 alone decides whether to issue, from the credits of the
-output queues and the timer event queue. An event in I1 at edge n has its
+output queues and the continuation queue. An event in I1 at edge n has its
 bank address sampled by the macros at n+1, its C register loaded at n+2, its
 X register at n+3 and W1 at n+4. Regeneration loads G1 at n+4 and
 G2 at n+5.
@@ -782,8 +782,9 @@ one register, one a cycle into a queue of two entries while that queue has
 room. Continuations posted at G2 enter a queue of eight entries, which are
 also the reservations. Each of the eight is free, queued (a continuation
 waiting for I1) or reserved (held by an event between I1 and G2). A NAK,
-SACK, FATAL_NAK or timer event reserves a free entry when it issues, and a continuation that issues keeps its own entry as its
-reservation. At G2 the reservation is either released or, when the event
+SACK, FATAL_NAK or timer event reserves a free entry when it issues. An RTX
+continuation that issues keeps its own entry as its reservation, and a
+FATAL continuation frees its entry. At G2 the reservation is either released or, when the event
 posts a continuation, turned into the queued continuation. At most six events
 lie between I1 and G2, so at most six entries are reserved at a time.
 
