@@ -6,7 +6,10 @@
 #   place       3_place.odb with 3_place.sdc: the same startpoint and endpoint at placement
 #   unrepaired  4_1_cts_unrepaired.odb with 3_place.sdc and the flow constraints read again: the hold check that
 #               placed each hold cell, with the flow's constraints and with the repair's port margin
-#   summary     plain tclsh: the breakdown in LOSS_DIR/breakdown.txt
+#   ports       any stage's database and SDC (SPEF, if given, in place of the placement estimate): the hold slack at BC
+#               of every endpoint reached from an input port that the port hold margin covers, in ports_PORTS_TAG.txt
+#   summary     plain tclsh: the breakdown in LOSS_DIR/breakdown.txt, and with ports_tree.txt and ports_final.txt
+#               the hold that each port endpoint lost between them in LOSS_DIR/port_hold.txt
 set stage $::env(LOSS_STAGE)
 set directory $::env(LOSS_DIR)
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 20}]
@@ -37,10 +40,14 @@ if {$stage ne "summary"} {
         set ::clock_tree_built 1
         source $::env(FLOW_SDC_FILE)
     }
-    if {$stage ne "place"} {
-        set_wire_rc -clock -layer M6
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        read_spef $::env(SPEF)
+    } else {
+        if {$stage ne "place"} {
+            set_wire_rc -clock -layer M6
+        }
+        estimate_parasitics -placement
     }
-    estimate_parasitics -placement
     set block [ord::get_db_block]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
@@ -340,8 +347,31 @@ if {$stage eq "unrepaired"} {
     close $out
 }
 
+# hold at BC of the endpoints behind the held input ports
+if {$stage eq "ports"} {
+    set held {}
+    foreach port [all_inputs] {
+        set excluded 0
+        foreach pattern $::env(PORT_HOLD_EXCLUDE) {
+            if {[string match $pattern [get_name $port]]} {
+                set excluded 1
+            }
+        }
+        if {!$excluded} {
+            lappend held $port
+        }
+    }
+    set out [open $directory/ports_$::env(PORTS_TAG).txt w]
+    foreach path_end [find_timing_paths -path_delay min -scenes BC -from $held -group_path_count 1000000 \
+            -endpoint_path_count 1] {
+        write_record $out [get_full_name [get_property $path_end endpoint]] \
+            [get_full_name [get_property $path_end startpoint]] [ps [$path_end slack]]
+    }
+    close $out
+}
+
 # breakdown of each path's loss, and the check behind each hold cell
-if {$stage eq "summary"} {
+if {$stage eq "summary" && [file exists $directory/tree.txt]} {
     set tree [read_records $directory/tree.txt]
     set place [dict create]
     foreach record [read_records $directory/place.txt] {
@@ -504,6 +534,51 @@ if {$stage eq "summary"} {
         puts $out [format "%-36s %5d %8.1f %8.1f %7.1f %7.1f %7.1f %7.1f  %s" $group $n $worst \
             [expr {[dict get $sums loss] / $n}] [expr {[dict get $sums skew] / $n}] [expr {[dict get $sums derate] / $n}] \
             [expr {[dict get $sums hold] / $n}] [expr {[dict get $sums data] / $n}] [join $by_check ", "]]
+    }
+    close $out
+}
+
+# hold lost by the port endpoints between the tree stage's estimate and the final extraction
+if {$stage eq "summary" && [file exists $directory/ports_tree.txt] && [file exists $directory/ports_final.txt]} {
+    set tree [dict create]
+    foreach record [read_records $directory/ports_tree.txt] {
+        dict set tree [lindex $record 0] [lrange $record 1 2]
+    }
+    set groups [dict create]
+    set rows {}
+    foreach record [read_records $directory/ports_final.txt] {
+        lassign $record end start final
+        if {![dict exists $tree $end]} {
+            continue
+        }
+        lassign [dict get $tree $end] tree_start estimate
+        set loss [expr {$estimate - $final}]
+        lappend rows [list $end $start $tree_start $estimate $final $loss]
+        dict lappend groups [regsub {\[[0-9]+\]} $start {[*]}] $loss
+        dict lappend groups all $loss
+    }
+    set out [open $directory/port_hold.txt w]
+    puts $out [format "%-22s %6s %9s %9s %9s %9s %9s" port endpoints "mean" "95%" "99%" max "over 20"]
+    foreach group [lsort [dict keys $groups]] {
+        set losses [lsort -real [dict get $groups $group]]
+        set n [llength $losses]
+        set over [llength [lmap loss $losses {expr {$loss > 20 ? $loss : [continue]}}]]
+        puts $out [format "%-22s %6d %9.1f %9.1f %9.1f %9.1f %9d" $group $n [expr {[tcl::mathop::+ {*}$losses] / $n}] \
+            [lindex $losses [expr {int(0.95 * ($n - 1))}]] [lindex $losses [expr {int(0.99 * ($n - 1))}]] \
+            [lindex $losses end] $over]
+    }
+    puts $out ""
+    puts $out [format "%-50s %-20s %9s %9s %9s" endpoint port estimate final loss]
+    foreach row [lrange [lsort -real -decreasing -index 5 $rows] 0 19] {
+        lassign $row end start tree_start estimate final loss
+        puts $out [format "%-50s %-20s %9.1f %9.1f %9.1f%s" $end $start $estimate $final $loss \
+            [expr {$tree_start ne $start ? " (from $tree_start at the tree)" : ""}]]
+    }
+    puts $out ""
+    puts $out [format "%-50s %-20s %9s %9s %9s" endpoint port estimate final loss]
+    foreach row [lrange [lsort -real -index 4 $rows] 0 9] {
+        lassign $row end start tree_start estimate final loss
+        puts $out [format "%-50s %-20s %9.1f %9.1f %9.1f" $end $start $estimate $final $loss]
     }
     close $out
 }
