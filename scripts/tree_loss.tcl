@@ -139,6 +139,21 @@ if {$stage ne "summary"} {
 
 # worst endpoints after the tree's repair
 if {$stage eq "tree"} {
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+        if {[is_hold_cell [$inst getName]]} {
+            incr hold_cells
+        }
+    }
+    set figures {}
+    foreach {side scene} {max WC min BC min WC} {
+        set path_end [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+        lappend figures "$side $scene [ps [$path_end slack]] [get_full_name [get_property $path_end endpoint]]"
+    }
+    set out [open $directory/stage.txt w]
+    puts $out [join [concat [list "hold cells $hold_cells"] $figures] \n]
+    close $out
+
     set count [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 100}]
     set paths {}
     foreach path_end [lrange [find_timing_paths -path_delay max -scenes WC -group_path_count $count \
@@ -263,6 +278,17 @@ if {$stage eq "place"} {
             continue
         }
         lassign $record - id start end transition
+
+        # clock gate clones exist only after the tree, so their paths are timed to the original gate
+        foreach name {start end} {
+            if {[catch {pin_object [set $name]}]} {
+                set $name [regsub {_clone[0-9]+/} [set $name] /]
+            }
+        }
+        if {[catch {pin_object $start}] || [catch {pin_object $end}]} {
+            write_record $out missing $id $start $end
+            continue
+        }
         set arguments [list -path_delay max -scenes WC -from [pin_object $start] \
             [expr {$transition eq "^" ? "-rise_to" : "-fall_to"}] [pin_object $end]]
         set path_end [lindex [find_timing_paths {*}$arguments] 0]
@@ -508,6 +534,9 @@ if {$stage eq "summary" && [file exists $directory/tree.txt]} {
         "hold by check (mean ps at SS)"]
     foreach group [dict keys $groups] {
         set ids [dict get $groups $group]
+        if {[llength $ids] == 0} {
+            continue
+        }
         set sums [dict create loss 0.0 skew 0.0 derate 0.0 hold 0.0 data 0.0]
         set worst ""
         foreach id $ids {
