@@ -399,9 +399,10 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 # setup first, with the delay cells still barred
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 
-# Hold from the input ports is judged against the register nearest the mean clock arrival, and in run signoff-1
-# those paths lost up to 43 ps between placement parasitics and extraction, where the rest kept their margin. For
-# the repair, the ports' earliest arrival is taken PORT_HOLD_MARGIN earlier; the constraints are read again after.
+# Hold from the input ports is judged against the register nearest the mean clock arrival. In run signoff-8 the
+# port endpoints that this repair left within 20 ps of its target lost up to 31.8 ps of hold at BC by the final
+# extraction, 11.8 ps more than HOLD_SLACK_MARGIN covers, and the least of them kept 24.4 ps (runs/tree-loss-2.rst).
+# For the repair, the ports' earliest arrival is taken PORT_HOLD_MARGIN earlier; the constraints are read again after.
 set held_inputs {}
 foreach port [all_inputs] {
     set name [get_name $port]
@@ -417,9 +418,12 @@ foreach port [all_inputs] {
 }
 set_input_delay {*}[at_mean_arrival $::env(CLOCK_PORT)] -min -$::env(PORT_HOLD_MARGIN) $held_inputs
 
-# hold, with the delay cells freed for this repair only
+# Hold, with the delay cells freed for this repair only. A hold cell may not take its loads' setup slack below the
+# stage's margin. Without that bound the repair put one cell of about 105 ps at SS on each ready input's net, ahead
+# of its input buffer, for a short path into the popped register, and every long path from the port lost it
+# (runs/tree-loss-2.rst).
 unset_dont_use $::env(HOLD_FIX_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SDC_FILE)
 
