@@ -371,7 +371,6 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-2`
-     - :doc:`scoreboard-2`
    * - signoff-6 (067bd7f)
      - ``make signoff`` from a clean checkout with the clock change of cts-6
        and the intake of release 1.0 (SIGNOFF FAIL on slew; goal open)
@@ -406,3 +405,16 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,106 (sign-off)
      - :doc:`signoff-8`
+   * - tree-loss-2
+     - trace of the tree stage's 100 worst endpoints on signoff-8's
+       databases; tree stage and global route with the tree's hold repair
+       held to the 70 ps setup margin, on signoff-8's placement
+     - +42.2 after the tree before the fix, +82.4 with it; +35.1 and +33.1
+       at global route
+     - 0 after the tree
+     - +13.5 after the tree (FF estimate) before and after; 6,502 and 6,511
+       hold cells
+     - none at global route
+     - not run
+     - as signoff-8
+     - :doc:`tree-loss-2`
