@@ -42,8 +42,8 @@ Stage figures
      - +42.2 ps, +13.5 ps
      - +42.2 ps, +13.5 ps
 
-The gap at placement was not traced. The 100 paths below have 184.6 to
-245.0 ps at placement, so it does not touch them.
+The gap at placement was not traced. The losses below take both stages
+from the reload, and the 100 paths have 184.6 to 245.0 ps at placement.
 
 Where the time went
 ===================
@@ -114,16 +114,17 @@ Each path passes exactly one hold cell, an HB4xp67 on the port's own net
 ahead of its input buffer (``hold20769`` before ``input910`` on
 ``rtx_ready``, ``hold20106`` on ``grant_ready``, ``hold20397`` on
 ``cpl_ready``), 104.8 to 107.5 ps at SS. The port's only load is its input
-buffer, so the cell delays every path from the port. The worst path at the
-tree::
+buffer, so the cell delays every path from the port. Lines of the worst
+path at the tree::
 
-  362.377 ^ u_pipe.c_end_lap[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-  540.000  902.377 v input external delay
-  106.401 1013.106 v hold20769/Y (HB4xp67_ASAP7_75t_R)
-   53.413 1066.519 v input910/Y (BUFx2_ASAP7_75t_L)
-  ...
-  0.178 1506.2 ^ u_regen.u_rtx_queue.head_data[19]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-           42.2   slack (MET)
+     0.178  362.377 ^ u_pipe.c_end_lap[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   540.000  902.377 v input external delay
+     4.328  906.705 v rtx_ready (in)
+   106.401 1013.106 v hold20769/Y (HB4xp67_ASAP7_75t_R)
+    53.371 1066.519 v input910/Y (BUFx2_ASAP7_75t_L)
+     0.043 1401.988 ^ u_regen.u_rtx_queue.head_data[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     0.199 1506.158 ^ u_regen.u_rtx_queue.head_data[19]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+             42.154   slack (MET)
 
 The rest of the loss is the clock. The capture registers hang on the west
 taps and come 4.5 to 29.0 ps before the reference register, and a port path
@@ -185,8 +186,8 @@ constraints.
 The resizer walks a failing hold path from its start and inserts cells at
 the drivers whose hold-failing loads can take a cell's delay in their setup
 slack, less the setup margin passed to ``repair_timing``, which the tree's
-hold call left at 0. At the port the one load, the input
-buffer, had about 150 ps of setup slack, so the 105 ps cell went there.
+hold call left at 0. At the port the one load, the input buffer, had about
+150 ps of setup slack, so the 105 ps cell went there.
 
 Port hold margin
 ================
@@ -196,7 +197,8 @@ slack at BC of every endpoint reached from a held input port (987, without
 ``scan_en``) was taken on ``4_cts.odb`` as above and on ``6_final.odb`` with
 ``6_final.sdc`` and ``6_final.spef`` (the flow's final extraction, reference
 register chosen by the flow, worst hold of the whole block +6.9 ps against
-+9.5 ps at the sign-off's FF corner). Loss is the tree's slack less the final one:
++9.5 ps at the sign-off's FF corner). Loss is the tree's slack less the
+final one:
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +234,8 @@ The tree's hold repair now runs with ``-setup_margin`` at
 ``CTS_SETUP_MARGIN`` (70 ps). A cell that would take its loads below 70 ps
 is not inserted there and the resizer moves along the path. In the
 resizer's source a cell after which the worst setup slack falls below 70 ps
-is also backed out.
-``PORT_HOLD_MARGIN`` and ``HOLD_SLACK_MARGIN`` are unchanged.
+is also backed out. ``PORT_HOLD_MARGIN`` and ``HOLD_SLACK_MARGIN`` are
+unchanged.
 
 Trial ``hold_setup_margin`` ran ``do-4_1_cts do-4_cts do-5_1_grt`` of this
 branch on a copy of signoff-8's ``3_place.odb`` and ``3_place.sdc``, with
@@ -285,17 +287,19 @@ same script, the stage's own lines agreeing:
 The global-route figures after repair come from ``5_1_grt.odb`` of each run,
 read with the stage's SDC and its global-route parasitics; the others are
 the stage's own lines. The one endpoint that the tree's repair leaves short
-of its target keeps 48.9 ps with the flow constraints. After the fix the worst 100 endpoints are still
-port paths behind hold cells, now on branches after the input buffer (for
-example ``hold22555`` after ``_091429_`` on ``grant_ready``, 113.5 ps at
-SS), at +82.4 ps and more, and four clock gate enables from ``ack_valid``
-at +83.5 ps. At global route the port paths now start at +53.7 ps (+35.1 ps
-in signoff-8), and the worst path is a register path of the intake,
-``u_intake.send_slot_fresh[1]`` into ``send_slot_wait[1]``, with no hold
-cell, which the stage's repair left at +33.1 ps (signoff-8 left its twin
-from ``send_slot_fresh[0]`` at +35.1 ps). The script names the check behind 21 of the trial's cells
-(``cpl_ready``) as none of its loads' needs, since the resizer placed them
-against slacks that later cells changed.
+of its target keeps 48.9 ps with the flow constraints.
+
+After the fix the worst 100 endpoints of the tree are still port paths
+behind hold cells, now on branches after the input buffer (for example
+``hold22555`` after ``_091429_`` on ``grant_ready``, 113.5 ps at SS), at
++82.4 ps and more, and four clock gate enables from ``ack_valid`` at
++83.5 ps. For ``hold26246``, on 21 of the paths from ``cpl_ready``, none of
+the cell's loads needed delay beyond its position in the reload, so the
+script leaves its check unnamed. At global route the port paths now start
+at +53.7 ps (+35.1 ps in signoff-8), and the worst path is a register path
+of the intake, ``u_intake.send_slot_fresh[1]`` into ``send_slot_wait[1]``,
+with no hold cell, which the stage's repair left at +33.1 ps (signoff-8 left
+its twin from ``send_slot_fresh[0]`` at +35.1 ps).
 
 Not checked
 ===========
@@ -303,8 +307,8 @@ Not checked
 No full run, routing or extraction was made with the fix, so hold at FF
 after extraction is not known. The global-route margin of 35 ps is missed
 by 1.9 ps in the trial on the intake path above, which this record did not
-trace. More port endpoints lie near the repair's
-target than in signoff-8, so the losses of up to 31.8 ps seen there matter
-to more of them. The capture registers' lateness and the clock gate
+trace. More port endpoints lie near the repair's target than in
+signoff-8, so the losses of up to 31.8 ps seen there matter to more of
+them. The capture registers' lateness and the clock gate
 enables from ``ack_valid`` are not changed. The placement figure of the
 reload was not reconciled with the stage's log.
