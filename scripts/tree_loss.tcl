@@ -33,6 +33,13 @@ proc write_record {handle args} {
     puts $handle [join $args \t]
 }
 
+if {$stage eq "summary" && ![file exists $directory/tree.txt] && ![file exists $directory/ports_final.txt]} {
+    error "no tree.txt or ports_final.txt in $directory"
+}
+if {$stage ni {tree place unrepaired ports summary}} {
+    error "LOSS_STAGE must be tree, place, unrepaired, ports or summary, not '$stage'"
+}
+
 if {$stage ne "summary"} {
     source $::env(SCRIPTS_DIR)/load.tcl
     load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
