@@ -58,21 +58,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # so the tree nets take no rule; the trunk keeps its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 # Node clusters of at most 40 registers within 60 um. Taps of at most 16 nodes within 50 um made 37 taps under
-# 13 branch buffers, and the split's net across the block took 150 ps (runs/cts-5.rst), so the split drives four
-# branch buffers: the loop's taps, the band's, and the rest in strips. Taps of up to 32 nodes gave their nodes
-# 60 to 90 ps of input slew, so taps take up to 16 nodes within 70 um (runs/cts-6.rst).
+# 13 branch buffers, and the split's net across the block took 150 ps (runs/cts-5.rst). Taps of up to 32 nodes
+# gave their nodes 60 to 90 ps of input slew (runs/cts-6.rst). Branches in strips from south to north ran up to
+# 219 um, and one split buffer over six compact branches drove 285 um, so six branches (the loop's taps, the
+# band's, and four compact groups of the rest) hang on two split buffers, and taps take up to 12 nodes within
+# 70 um (runs/cts-7.rst).
 export CLOCK_GATE_MAX_SINKS = 40
 export CLOCK_GATE_MAX_SPAN = 60
 # BUFx24 has the input capacitance of BUFx16f (2.27 fF at SS) and twice its drive, so the split and branch
 # nets, up to 130 um long, load their drivers no more.
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TAP_NODES = 16
+export CLOCK_TAP_NODES = 12
 export CLOCK_TAP_SPAN = 70
 export CLOCK_NODE_SPREAD = 30
 export CLOCK_NODE_MOVE = 10
-export CLOCK_BRANCHES = 4
-export CLOCK_SPLITS = 1
+export CLOCK_BRANCHES = 6
+export CLOCK_SPLITS = 2
 export CLOCK_GROUP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_NODE_TOLERANCE = 20
