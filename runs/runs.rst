@@ -440,3 +440,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - as signoff-8
      - :doc:`tree-loss-2`
+   * - cts-7
+     - branch groups, split buffers and tap size on signoff-8's placement,
+       trees to balancing only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`cts-7`
