@@ -10,7 +10,7 @@ export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/platform/asap7
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
-# layer RC before routing, fitted to the extraction of run signoff-8 (commit 280744a) by make layer-rc
+# layer RC before routing, fitted to the extraction of route-2 (runs/place-7.rst gives why the fit to signoff-8 waits)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
