@@ -255,3 +255,15 @@ extraction (``flow/eco_pick.tcl``) and the final report's
 ``6_final.spef`` still take the table's via resistance from the database,
 so they stay about 3.5 ps below sign-off on the worst path. The clock-net
 excess was not split into length, layers and fanout.
+
+Addendum: the release keeps route-2's table
+============================================
+
+The first full run with the new table, at commit 335dc31, placed the block
+at +7.3 ps against the 120 ps placement margin, because the global placer
+diverged with the new table and the RTL of 802ec44 together
+(runs/place-7.rst). The release therefore goes back to route-2's values in
+``flow/layer_rc.tcl``, with a header that names its source without a
+machine path, and the reworked check judges that table. On signoff-8's
+databases the check gives it +35.1 ps estimated against +33.4 ps extracted,
+1.7 ps apart, and 4.67% more wire capacitance than extraction.

@@ -450,3 +450,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`cts-7`
+   * - place-7 (335dc31 and one change each)
+     - placement steps from the floorplan with the layer table of signoff-8;
+       the full run of 335dc31 stopped in the tree stage
+     - +7.3 after placement (335dc31), +123.0 with route-2's table, +120.6
+       with the RTL of release 1.1
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-7`
