@@ -88,6 +88,7 @@ export MACRO_CLOCK_TOLERANCE = 20
 export MACRO_CLOCK_TRIMS = 4
 export MACRO_CLOCK_PASSES = 4
 export HOLD_SLACK_MARGIN = 20
+export MAX_FANOUT = 64
 export PORT_HOLD_MARGIN = 30
 # The block sets CLOCK_PORT. With no band macros the trunk's taps cover the whole core as one region, and with no
 # loop registers no branch buffer is kept for them.
@@ -98,7 +99,10 @@ export CLOCK_LOOP_REGISTERS =
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export SETUP_SLACK_MARGIN = 35
+# The global-route repair aims at twice the stage's 35 ps margin. In run signoff-9 it left the context loop at
+# +35.7 ps there, and extraction took it to -11.8 ps: the estimate misses the vias along the loop's nets of
+# several sinks (runs/rcfit-2.rst, runs/rcfit-3.rst, runs/signoff-9.rst).
+export SETUP_SLACK_MARGIN = 70
 # Repair on global-route parasitics runs again: without the tree builder's rules it took 14.8 minutes on
 # signoff-2's database and reached +32.7 ps. Resistance-aware routing spreads long nets over the upper layers.
 export ENABLE_RESISTANCE_AWARE = 1

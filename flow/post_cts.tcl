@@ -431,7 +431,10 @@ detailed_placement {*}$::env(LEGALIZE_ARGS)
 
 # Design repair last ran before the tree. In run signoff-2 a placement repair buffer (BUFx2) ended up driving
 # four loads over 339 um of routed wire, 816 ps of slew at SS, after the tree's legalization of 5,320 hold
-# cells, so slew and capacitance are repaired once more at the same margins.
+# cells, so slew and capacitance are repaired once more at the same margins. Nets of more than MAX_FANOUT loads
+# are split here too: a BUFx24 from placement repair drove 95 loads within the estimate's slew margin in runs
+# signoff-6 and signoff-9, and the routed net missed the 320 ps limit by 2.5 and 7.1 ps.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement {*}$::env(LEGALIZE_ARGS)
