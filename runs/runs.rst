@@ -461,3 +461,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`place-7`
+   * - signoff-9 (d406fdc)
+     - ``make signoff`` from a clean checkout (SIGNOFF FAIL on setup and
+       slew at FF)
+     - +123.0 at placement, +70.5 after the tree, +35.7 at global route,
+       -30.2 routed (flow's extraction), -11.8 at sign-off
+     - 0.0 to the tree's margin; 3 endpoints at sign-off
+     - pass, +9.9 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,183 (sign-off)
+     - :doc:`signoff-9`
