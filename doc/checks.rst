@@ -170,6 +170,16 @@ specification's:
    * - skew
      - 80
      - ``SKEW_LIMIT_PS``
+   * - insertion delay at SS, against the sum of the plan's stage lines
+     - 330
+     - the stage lines in the script
+
+The plan's budget gives each stage of the distribution a line: root 45 ps,
+trunk to the split 60, split and branch 95, tap 45, node 40 and leaves 45.
+Their sum leaves 20 ps of the limit in reserve, and at SS the script fails
+an insertion above it as well. It traces every register's clock path back to
+the port and prints, for each stage, the mean and worst delay over all
+registers and the delay on the path of the latest register, beside the line.
 
 The script prints the count and the earliest, mean and latest arrival for
 registers, clock gates, macros and all sinks, and the three earliest and
