@@ -38,6 +38,9 @@ if [ -f "$work/moved.odb" ]; then
     grep '^moved' "$work/move.log"
     moved=$(sed -n 's/^moved \(\S*\) .*/\1/p' "$work/move.log")
     expect_failure moved_sink "$work/moved.odb" "(skew|insertion)" "$moved/CLK"
+    # with the specification's limits out of reach, only the stage budget catches it
+    expect_failure moved_budget "$work/moved.odb" "insertion [0-9.]+ ps over the stage budget" "$moved/CLK" \
+        INSERTION_LIMIT_PS=5000 SKEW_LIMIT_PS=5000
 else
     echo "FAIL: the moved-sink database could not be built"
     tail -3 "$work/move.log"
