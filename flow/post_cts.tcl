@@ -396,6 +396,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 
+# Nets of more than MAX_FANOUT loads are split ahead of the setup repair, so that it sees their buffers. A BUFx24
+# from placement repair drove 95 loads within the estimate's slew margin in runs signoff-6 and signoff-9, and the
+# routed net missed the 320 ps limit at FF by 2.5 and 7.1 ps. Split after the setup repair, such nets took the
+# tree stage from +70.5 to -8.5 ps.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # setup first, with the delay cells still barred
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 
@@ -431,10 +439,7 @@ detailed_placement {*}$::env(LEGALIZE_ARGS)
 
 # Design repair last ran before the tree. In run signoff-2 a placement repair buffer (BUFx2) ended up driving
 # four loads over 339 um of routed wire, 816 ps of slew at SS, after the tree's legalization of 5,320 hold
-# cells, so slew and capacitance are repaired once more at the same margins. Nets of more than MAX_FANOUT loads
-# are split here too: a BUFx24 from placement repair drove 95 loads within the estimate's slew margin in runs
-# signoff-6 and signoff-9, and the routed net missed the 320 ps limit by 2.5 and 7.1 ps.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
+# cells, so slew and capacitance are repaired once more at the same margins.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement {*}$::env(LEGALIZE_ARGS)
