@@ -396,15 +396,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 
-# Nets of more than MAX_FANOUT loads are split ahead of the setup repair, so that it sees their buffers. A BUFx24
-# from placement repair drove 95 loads within the estimate's slew margin in runs signoff-6 and signoff-9, and the
-# routed net missed the 320 ps limit at FF by 2.5 and 7.1 ps. Split after the setup repair, such nets took the
-# tree stage from +70.5 to -8.5 ps.
+# setup first, with the delay cells still barred
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
+
+# Nets of more than MAX_FANOUT loads are split, and setup is repaired again over their buffers. A BUFx24 from
+# placement repair drove 95 loads within the estimate's slew margin in runs signoff-6 and signoff-9, and the
+# routed net missed the 320 ps limit at FF by 2.5 and 7.1 ps. The split took the tree stage from +70.5 to -8.5
+# ps when no repair followed it. Ahead of the first setup repair, design repair crashed on the nets that macro
+# balancing had just rebuilt.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# setup first, with the delay cells still barred
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 
 # Hold from the input ports is judged against the register nearest the mean clock arrival. In run signoff-8 the
