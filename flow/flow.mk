@@ -83,7 +83,9 @@ export CLOCK_NODE_ROUNDS = 6
 export CLOCK_NODE_GATE = ICGx5_ASAP7_75t_L
 export CLOCK_NODE_GROUP = BUFx12f_ASAP7_75t_L
 export CLOCK_NODE_LEAVES = 4
-export CTS_SETUP_MARGIN = 70
+# The tree stage repairs to 5 ps above its 70 ps margin: the legalization of its hold cells and the last design
+# repair took 1.1 ps off the worst path in the first attempt of run signoff-10, which then ended at +69.3 ps.
+export CTS_SETUP_MARGIN = 75
 export MACRO_CLOCK_TOLERANCE = 20
 export MACRO_CLOCK_TRIMS = 4
 export MACRO_CLOCK_PASSES = 4
