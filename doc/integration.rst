@@ -9,16 +9,17 @@ on the register ring after ring reset. Ports, words and registers are
 specified in *Telde-RTX interface*, and the design in *Telde-RTX
 specification*.
 
-The figures below come from run signoff-8, ``make signoff`` of commit
-280744a, whose views are those of release 1.1, unless a table or sentence
-names another source. Its sign-off verdict is SIGNOFF PASS: setup and hold
-pass in both modes at every corner, and slew, capacitance, DRC, LVS, the
-static IR drop and the goals of the testbench pass. Three of the project's
-own checks are not met on this run: the clock insertion (351.1 ps at SS
-against its limit of 350, at a register), the global-route estimate against
-extraction, and the four-state reset check of the RTL, whose fix (commit
-c9a58cb, the same function) has not been through the flow. Run signoff-7
-(commit b87e0ef) built the same layout.
+The figures below come from run signoff-10, ``make signoff`` of commit
+4fdaa28, unless a table or sentence names another source. The run took the
+placement of run signoff-9 and built the clock tree, the routing and the
+views again. Its sign-off verdict is SIGNOFF PASS, and its views are those
+of release 1.2, whose flow is that of commit 4fdaa28. Six of the project's
+own checks pass: the scan shift, the four-state reset check, the SLVT share,
+the layer RC table, the hand-off views and the stage margins. The clock
+insertion check fails at SS, where the latest register is clocked at 330.2
+ps, within the 350 ps limit and 0.2 ps over the stage budget of 330 ps, and
+the check stands open in the pending list, so the block is not signed off
+with every own check met.
 
 Outline and orientation
 =======================
@@ -78,13 +79,13 @@ and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-of run signoff-8 and the kit's track pattern, and has not been tried in a
+of run signoff-10 and the kit's track pattern, and has not been tried in a
 chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-8's final database by
+The table gives the 482 signal pins of run signoff-10's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -178,24 +179,30 @@ R180 each ``VDD`` stripe lies west of its ``VSS`` stripe.
 Port timing
 ===========
 
-Every port is registered at its pin. A budget is the delay that the chip may
-spend outside the block, counted from the clock arrival at a reference
-register of the block, the register whose arrival lies nearest the mean
-register arrival, with a BUFx2_ASAP7_75t_R driving each input and 5 fF on
-each output. The constraints ``telde_rtx_func.sdc`` and
-``telde_rtx_shift.sdc`` hold the budgets and look the reference register up
-as they are read. In run signoff-8 the reference register of ``clk`` at SS
-is ``u_pipe.c_state[201]$_DFF_P_/CLK``, whose clock arrives 298.6 ps after
-the pin without derates, and that of ``ring_clk`` is
-``u_ring.u_port.ring_out_data[10]$_SDFF_PP0_/CLK``, at 156.1 ps. In
-``shift`` mode the reference register of ``clk`` is
-``u_intake.u_continuation_queue.store[4][16]$_DFFE_PP_/CLK``. The hand-off
-constraints name these registers. At FF the constraints choose the
-register again, as sign-off does.
+Every port is registered at its pin. The two readies of the intake,
+``send_req_ready`` and ``ack_ready``, pass one gate after their register,
+which holds them low while the synchronized core reset is asserted
+(*Telde-RTX interface*, section *Reset seen at the ports*). The gate's
+delay is part of their output timing below.
+
+A budget is the delay that the chip may spend outside the block, counted
+from the clock arrival at a reference register of the block, the register
+whose arrival lies nearest the mean register arrival, with a
+BUFx2_ASAP7_75t_R driving each input and 5 fF on each output. The
+constraints ``telde_rtx_func.sdc`` and ``telde_rtx_shift.sdc`` hold the
+budgets and look the reference register up as they are read. In run
+signoff-10 the reference register of ``clk`` at SS is
+``u_regen.u_cpl_queue.store[0][18]$_DFFE_PP_/CLK``, whose clock arrives
+277.8 ps after the pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.busy_valid$_SDFFE_PP0P_/CLK``, at 148.2 ps. In ``shift``
+mode the reference register of ``clk`` is
+``u_timer.row_read[174]$_DFF_P_/CLK``. The hand-off constraints name these
+registers. At FF the constraints choose the register again, as sign-off
+does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-8 and its
+for these notes with OpenSTA on the final database of run signoff-10 and its
 final extraction, which is the SPEF of the hand-off views, with the
 constraints above, at SS and FF, outside the sign-off command. The sign-off
 extracts the layout again with its own via resistances, so its slacks can
@@ -216,81 +223,81 @@ compared.
    * - send request
      - west
      - 480
-     - 169.8
-     - 26.8
-     - ``send_req_data[29]``, ``send_req_valid``
+     - 124.5
+     - 36.8
+     - ``send_req_data[46]``, ``send_req_data[0]``
    * - grant
      - west
      - 480
-     - 58.8
-     - 49.0
-     - ``grant_ready``, ``grant_data[3]``
+     - 139.0
+     - 44.9
+     - ``grant_ready``, ``grant_data[0]``
    * - completion
      - west
      - 430
-     - 72.6
-     - 39.3
-     - ``cpl_ready``, ``cpl_data[25]``
+     - 141.5
+     - 49.4
+     - ``cpl_ready`` for both
    * - retransmit command
      - west
      - 540
-     - 58.9
-     - 39.3
-     - ``rtx_ready``, ``rtx_data[20]``
+     - 100.5
+     - 45.6
+     - ``rtx_ready``, ``rtx_data[55]``
    * - ACK event
      - east
      - 600
-     - 101.5
-     - 33.3
-     - ``ack_valid``, ``ack_data[77]``
+     - 102.1
+     - 49.5
+     - ``ack_valid``, ``ack_data[11]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,149.5
-     - 97.1
-     - ``ring_in_data[29]``, ``ring_in_data[9]``
+     - 4,115.0
+     - 69.9
+     - ``ring_in_valid``, ``ring_in_data[26]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,052.3
-     - 40.7
-     - ``ring_out_data[7]``, ``ring_out_data[22]``
+     - 5,066.6
+     - 42.0
+     - ``ring_out_data[4]``, ``ring_out_data[8]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 109.1
-     - 42.6
-     - ``scan_out[23]``, ``scan_in[23]``
+     - 91.3
+     - 40.2
+     - ``scan_out[23]``, ``scan_out[0]``
    * - ``rst_n``, ``ring_rst_n``
      - south
      - asynchronous
-     - 1,133.1
+     - 1,132.4
      - not checked
-     - ``rst_n``
+     - ``ring_rst_n``
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 3,032.6
-     - 26.4 (60.8 at SS)
-     - ``scan_en``, ``ring_in_data[9]``
+     - 3,059.8
+     - 15.2 (67.8 at SS)
+     - ``scan_en``, ``ring_in_data[26]``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
 synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
-mode are on ``grant_ready``, ``rtx_ready`` and ``cpl_ready`` (58.8, 58.9 and
-72.6 ps at SS), and the smallest hold margins on ``send_req_valid``,
-``send_req_data`` and ``ack_data`` (26.8, 31.7 and 33.3 ps at FF).
+mode are on ``rtx_ready``, ``ack_valid`` and ``ack_data`` (100.5, 102.1 and
+120.8 ps at SS), and the smallest hold margins on ``send_req_data``,
+``grant_data`` and ``rtx_data`` (36.8, 44.9 and 45.6 ps at FF).
 
 In ``shift`` mode the ring-domain registers take ``clk`` through the test
 clock multiplexer, and the ring inputs are timed against ``clk``. The flow's
 own constraints give the ring inputs ``clk``'s minimum input delay of 0, so
 the hold repair of the clock tree covers these paths, and they give no
 maximum delay, so no setup path arises at the functional period. The ring
-inputs meet hold in ``shift`` mode with 26.4 ps at FF and 105.8 ps at SS,
-and in ``func`` mode with 97.1 ps at FF. The smallest hold margin of any
-port in ``shift`` mode is 26.4 ps at FF, on ``ring_in_data[9]``. The
-sign-off of run signoff-8 finds no hold miss in either mode at any corner.
+inputs meet hold in ``shift`` mode with 15.2 ps at FF and 67.8 ps at SS, and
+in ``func`` mode with 69.9 ps at FF. The smallest hold margin of any port in
+``shift`` mode is 15.2 ps at FF, on ``ring_in_data[26]``. The sign-off of
+run signoff-10 finds no hold miss in either mode at any corner.
 
 Outside the block the chip must meet the following.
 
@@ -301,12 +308,13 @@ Outside the block the chip must meet the following.
 * Each such path takes at least 0 ps from the same arrival. The hold slack
   above is what the block leaves for a clock offset the other way.
 * Inputs are driven with a slew at the pin no slower than that of
-  BUFx2_ASAP7_75t_R (19.7 ps at SS on ``ack_valid``), with which the block's
-  side was timed. The hand-off timing models are written without a driving
-  cell on the inputs, so they give each input's setup and hold as one value
-  for a sharp edge at the pin, and the chip's analysis counts its own driver
-  and wire up to the pin. Outputs were timed with 5 fF, and the models give
-  their delay for loads from 1.44 to 92.16 fF.
+  BUFx2_ASAP7_75t_R (35.9 ps at SS on a falling ``ack_valid`` in run
+  signoff-10), with which the block's side was timed. The hand-off timing
+  models are written without a driving cell on the inputs, so they give each
+  input's setup and hold as one value for a sharp edge at the pin, and the
+  chip's analysis counts its own driver and wire up to the pin. Outputs were
+  timed with 5 fF, and the models give their delay for loads from 1.44 to
+  92.16 fF.
 * Reset pulses are no shorter than the minimum lengths in *Resets*.
 
 The functional constraints of the hand-off views repeat these budgets for
@@ -317,15 +325,15 @@ Clocks
 
 ``clk`` (830 MHz) comes from the NIC spine. It enters on M5 at x = 3.036 um
 on the south edge, 3 um from the south-west corner. A root buffer 9.3 um
-from the pin drives the block's clock trunk on M6 and M7 to a split buffer,
-which drives four branch buffers and, below them, 30 tap buffers over the
-clock gates and group buffers. The chip's clock tree must treat the pin as a
-sink with the block's insertion delay and clock the chip's registers that
-face the ports at the arrival of the block's reference register, since the
-port budgets count from it. The figures assume a BUFx2_ASAP7_75t_R driving
-the pin, with a slew of 29.2 ps at SS.
+from the pin drives the block's clock trunk on M6 and M7 to the split point,
+where two split buffers drive six branch buffers and, below them, 40 tap
+buffers over the clock gates and group buffers. The chip's clock tree must
+treat the pin as a sink with the block's insertion delay and clock the
+chip's registers that face the ports at the arrival of the block's reference
+register, since the port budgets count from it. The figures assume a
+BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.2 ps at SS.
 
-.. list-table:: ``clk``, run signoff-8, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-10, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps and the stage budget of 330 ps at SS) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -336,46 +344,47 @@ the pin, with a slew of 29.2 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 274.2 to 351.1, mean 298.8
-     - 291.2 to 322.3
-     - 351.1
-     - 76.9
-     - 242.2 to 331.6 rising, 262.0 to 355.3 falling
+     - 258.4 to 330.2, mean 278.0
+     - 266.6 to 304.4
+     - 330.2
+     - 71.8
+     - 226.1 to 310.7 rising, 245.3 to 331.1 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 191.7 to 267.2 rising, 203.2 to 288.0 falling
+     - 179.6 to 246.7 rising, 191.7 to 263.4 falling
    * - FF
-     - 175.2 to 240.3, mean 195.3
-     - 191.8 to 220.9
-     - 240.3
-     - 65.1
-     - 160.0 to 231.8 rising, 168.8 to 250.7 falling
+     - 168.7 to 219.1, mean 185.3
+     - 179.9 to 207.3
+     - 219.1
+     - 50.3
+     - 152.3 to 210.6 rising, 161.6 to 225.9 falling
 
-At SS the latest registers, ``u_pipe.r_psn_p[3]`` and its neighbours, are
-clocked at 351.1 ps, which the check reports as a miss of its 350 ps limit.
-Each clock gate or group buffer drives its leaf buffers directly. The
-macros' clock pins are balanced against the registers in passes until none
-changes, and lie at 291.2 to 322.3 ps at SS, inside the spread of the
-registers (274.2 to 351.1 ps). Skew is within its limit at both corners. The load of the macro
-clock pins comes from the macros' typical-only views, so the macro clock
-figures, and the insertion and skew that a macro pin sets, are estimates.
-The chip's clock balancing must use the figures of the run whose views it
-takes. For the views of release 1.1 the pin is a sink of 298.8 ps at SS and
-195.3 ps at FF, the mean register arrival without derates. The skew inside
-the block reaches the chip only through the port timing, which includes it.
+At SS the latest register, ``u_pipe.c_state[345]``, is clocked at 330.2 ps.
+That is within the 350 ps limit and 0.2 ps over the stage budget of 330 ps,
+which the check also holds at SS and reports as a miss. Each clock gate or
+group buffer drives its leaf buffers directly. The macros' clock pins are
+balanced against the registers in passes until none changes, and lie at
+266.6 to 304.4 ps at SS, inside the spread of the registers (258.4 to 330.2
+ps). Skew is within its limit at both corners. The load of the macro clock
+pins comes from the macros' typical-only views, so the macro clock figures,
+and the insertion and skew that a macro pin sets, are estimates. The chip's
+clock balancing must use the figures of the run whose views it takes. For
+the views of run signoff-10 the pin is a sink of 278.0 ps at SS and 185.3 ps
+at FF, the mean register arrival without derates. The skew inside the block
+reaches the chip only through the port timing, which includes it.
 
 ``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at x =
 42.972 um on the south edge and clocks the 177 ring-domain registers of the
 ring node through a tree of 25 buffers and inverters. Its insertion delay
 was measured for these notes with the project's clock insertion and skew
-check on the final database and extraction of run signoff-8. In ``shift``
+check on the final database and extraction of run signoff-10. In ``shift``
 mode the ring-domain registers take ``clk`` instead, through the test clock
 multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-8
+.. list-table:: ``ring_clk``, run signoff-10
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -384,17 +393,17 @@ multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 153.6 to 158.3, mean 156.1
-     - 4.7
-     - 106.9 to 122.1 rising, 113.1 to 135.9 falling
+     - 145.8 to 151.0, mean 148.2
+     - 5.2
+     - 105.4 to 121.0 rising, 111.7 to 134.9 falling
    * - TT
      - not measured
      - not measured
-     - 79.3 to 90.7 rising, 81.2 to 98.0 falling
+     - 78.1 to 89.9 rising, 79.9 to 97.2 falling
    * - FF
-     - 82.6 to 86.8, mean 84.7
-     - 4.2
-     - 63.7 to 73.2 rising, 64.2 to 77.8 falling
+     - 79.3 to 84.2, mean 81.7
+     - 4.9
+     - 62.7 to 72.7 rising, 62.9 to 77.3 falling
 
 Resets
 ======
@@ -518,7 +527,7 @@ flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-8 (the build's chain report, and the chain trace that the project's scan shift check uses)
+.. list-table:: chains of run signoff-10 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -536,10 +545,10 @@ and carries no test meaning.
      - 8,082 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-8 at 100 MHz and passed. In ``shift`` mode every port
-has a budget of 4,000 ps. The scan ports meet hold in ``shift`` mode, with
-43.7 ps at FF and 74.3 ps at SS, and so do the ring inputs, as *Port timing*
-describes.
+netlist of run signoff-10 at 100 MHz and passed. In ``shift`` mode every
+port has a budget of 4,000 ps. The scan ports meet hold in ``shift`` mode,
+with 39.6 ps at FF and 83.4 ps at SS, and so do the ring inputs, as *Port
+timing* describes.
 
 Power
 =====
@@ -549,7 +558,7 @@ and M9 mesh, and the chip grid connects to them there. Signals use M1 to M7
 only. The sign-off reports power at the typical corner (TT, 0.70 V, 25 C)
 only, from the activity of the testbench's workload run in ``func`` mode.
 
-The sign-off's total of 92.99 mW counts each macro twice. Every macro
+The sign-off's total of 93.56 mW counts each macro twice. Every macro
 instance is given its power from its Liberty view, like every other cell,
 and the sign-off then adds to it the macro power that the specification
 gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
@@ -557,7 +566,7 @@ gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
 macros. The table splits the total with the sign-off's power of each
 instance.
 
-.. list-table:: Power of one instance at TT, run signoff-8, sign-off power on the workload run
+.. list-table:: Power of one instance at TT, run signoff-10, sign-off power on the workload run
    :header-rows: 1
    :widths: 44 16 40
 
@@ -565,28 +574,28 @@ instance.
      - power (mW)
      - note
    * - standard cells
-     - 19.28
-     - clock tree 6.97, registers 5.58, other logic 6.73
+     - 19.45
+     - clock tree 6.97, registers 5.58, other logic 6.90
    * - 16 macros, from their Liberty views
-     - 44.70
+     - 44.71
      - 4 x 256x256 9.53, 8 x 256x128 18.99, 1 x 64x256 2.38, 3 x 64x64 13.81
    * - 16 macros, the specification's figures added by the sign-off
      - 29.40
      - counted a second time
    * - sign-off total
-     - 93.39
-     - about 133 mA from 0.70 V
+     - 93.56
+     - about 134 mA from 0.70 V
 
-With each macro counted once, the block takes 63.98 mW with the macros'
-Liberty power or 48.68 mW with the specification's figures. The chip's power
+With each macro counted once, the block takes 64.16 mW with the macros'
+Liberty power or 48.85 mW with the specification's figures. The chip's power
 budget should take one of these, chosen by the SRAMs that replace the
 abstract macros. Every figure with a macro in it rests on the typical-only
 SRAM views or the specification's estimates, and is an estimate. Power at SS
 and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-8 computed it at TT with
-the total of 93.39 mW, so with each macro counted twice, and with ideal
+from its own M9 pins. The sign-off of run signoff-10 computed it at TT with
+the total of 93.56 mW, so with each macro counted twice, and with ideal
 supplies on all 14 M9 stripes of each rail.
 
 .. list-table::
@@ -605,7 +614,7 @@ supplies on all 14 M9 stripes of each rail.
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
    * - ``VSS``
      - 13.7 mV (mean 1.6 mV)
-     - 1.96%
+     - 1.95%
      - 2.5%
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
 
@@ -614,7 +623,7 @@ drop of the chip grid up to the block's pins adds to the drop inside the
 block. The chip's own drop budget is not known to the block, so it is shared
 out by rule. The chip grid must hold its drop at the block's M9 pins, on
 each rail, within the chip's budget less 2.5%, the block's limit rather than
-its measured 2.17% and 1.96%, because the block may use up to its limit in
+its measured 2.17% and 1.95%, because the block may use up to its limit in
 later runs. The chip grid must also connect to all 14 stripes of each rail,
 which the block's analysis assumed. A chip budget of 2.5% or less per rail
 leaves the chip grid nothing and has to be settled with the block team
@@ -697,7 +706,8 @@ models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-8 the target took 340 s with four threads,
-beside other runs, and every view was read back. ``make handoff-bad-input`` gives the read-back
-a SPEF cut off after half of its nets, which it must refuse. On a copy of
-the views of run signoff-5 it refused a SPEF with 35,791 of its 69,172 nets.
+On the database of run signoff-10 the target took 248 s with four threads,
+beside other runs, and every view was read back. ``make handoff-bad-input``
+gives the read-back a SPEF cut off after half of its nets, which it must
+refuse. On a copy of the views of run signoff-5 it refused a SPEF with
+35,791 of its 69,172 nets.
