@@ -472,3 +472,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,183 (sign-off)
      - :doc:`signoff-9`
+   * - signoff-10 (4fdaa28)
+     - ``make signoff SIGNOFF_ARGS=--record`` from signoff-9's placement
+       (SIGNOFF PASS; the clock-tree check open at 330.2 ps)
+     - +123.0 at placement, +74.9 after the tree, +71.1 at global route,
+       +42.7 routed (flow's extraction), +49.7 at sign-off
+     - 0.0
+     - pass, +12.6 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,203 (sign-off)
+     - :doc:`signoff-10`
