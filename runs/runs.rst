@@ -330,6 +330,17 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not run
      - :doc:`scoreboard-2`
+   * - scoreboard-3
+     - bench scoreboard with the timer scan's deadline rule, bounds from
+       taken outputs, and a directed timer case in ``test=hazard``, judged
+       on the RTL of 9fe80ab and on mutant 15 (bench only)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`scoreboard-3`
    * - cts-6
      - node flattening, node cells and tap size on signoff-5's placement,
        trees to balancing, and one tree stage and global route

@@ -7,7 +7,8 @@ package telde_rtx_scoreboard_pkg;
   localparam int REORDER_CYCLES = 3;
   localparam int WORLD_LIMIT = 65536;
   localparam int HOLD_CYCLES = 16;
-  localparam int ARM_JOIN_CYCLES = 32;
+  // an arm bit is set no later than this many cycles before an output of its step is taken
+  localparam int ARM_MARGIN_CYCLES = 2;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint LONG_AGO = -64'sd1;
 
@@ -16,6 +17,23 @@ package telde_rtx_scoreboard_pkg;
     logic [127:0] word;
     logic [31:0] cycle;
   } input_event_t;
+
+  // An arming whose deadline may still fire, with the outputs still owed on each stream that were formed before it.
+  // The arming's step was processed before armed_by, known once an output of that or a later step has been taken.
+  typedef struct {
+    longint cycle;
+    int owed[3];
+    int step;
+    longint armed_by;
+  } deadline_t;
+
+  // The stream and step of an owed output, and the cycle by which that step was processed, known once an output
+  // of the same or a later step has been taken.
+  typedef struct {
+    int stream;
+    int step;
+    longint processed_by;
+  } formed_t;
 
   // one processing order of a QP's events that the outputs seen so far allow
   class qp_world;
@@ -28,17 +46,15 @@ package telde_rtx_scoreboard_pkg;
     logic [25:0] grants[$];
     logic [31:0] completions[$];
     logic [63:0] retransmits[$];
+    formed_t formed[$];
+    int steps;
     int timeouts;
 
-    // Lower bounds of the cycles in which the latest step and the two armings whose deadlines may still fire were
-    // processed. A world takes each step in the first cycle that allows it, which is never after the engine
-    // processed it.
+    // Lower bounds of the cycles in which the latest step and the armings whose deadlines may still fire were
+    // processed, oldest arming first. A world takes each step in the first cycle that allows it, which is never
+    // after the engine processed it.
     longint processed;
-    longint armed_older;
-    longint armed_newer;
-    // outputs still owed on each stream that were formed no later than each arming
-    int owed_at_older[3];
-    int owed_at_newer[3];
+    deadline_t deadlines[$];
 
     // set membership
     string shape;
@@ -55,30 +71,54 @@ package telde_rtx_scoreboard_pkg;
       twin.grants = grants;
       twin.completions = completions;
       twin.retransmits = retransmits;
+      twin.formed = formed;
+      twin.steps = steps;
       twin.timeouts = timeouts;
       twin.processed = processed;
-      twin.armed_older = armed_older;
-      twin.armed_newer = armed_newer;
-      twin.owed_at_older = owed_at_older;
-      twin.owed_at_newer = owed_at_newer;
+      twin.deadlines = deadlines;
       return twin;
     endfunction
 
     // Every world of a QP holds the same inputs, so the count left on each source names the ones not yet processed.
+    // The cycles are left out, because the ports do not show them. The order of the steps behind the owed outputs
+    // is kept, because an output taken bounds the steps before it.
     function void describe();
-      shape = $sformatf("%h|%0d|%0d|%0d|%0d.%0d.%0d|%0d.%0d.%0d|", qp_context, timeouts, sends.size(), acks.size(),
-                        owed_at_older[0], owed_at_older[1], owed_at_older[2], owed_at_newer[0], owed_at_newer[1],
-                        owed_at_newer[2]);
+      shape = $sformatf("%h|%0d|%0d|%0d|%0d|", qp_context, timeouts, sends.size(), acks.size(), deadlines.size());
       foreach (pending[i]) shape = {shape, $sformatf("p%h", pending[i])};
       foreach (grants[i]) shape = {shape, $sformatf("g%h", grants[i])};
       foreach (completions[i]) shape = {shape, $sformatf("c%h", completions[i])};
       foreach (retransmits[i]) shape = {shape, $sformatf("r%h", retransmits[i])};
+      shape = {shape, "|"};
+      foreach (formed[i]) shape = {shape, $sformatf("%s%0d", i != 0 && formed[i].step == formed[i - 1].step ? "" : ".", formed[i].stream)};
     endfunction
 
-    // Only lower bounds depend on the cycles, so a world of the same shape with none of them later allows
-    // everything that this one allows.
+    // the first owed output whose taking bounds the arming of deadline
+    function int bounded_from(int deadline);
+      foreach (formed[j]) if (formed[j].step >= deadlines[deadline].step) return j;
+      return formed.size();
+    endfunction
+
+    // A world of the same shape whose armings are nowhere later, are held back by no more owed outputs and are
+    // bounded by no more of them, allows everything that the other allows. The cycle of the latest step is left out, because every later step is
+    // taken in a later expansion and only the armings carry a cycle forward.
     function bit covers(qp_world other);
-      return processed <= other.processed && armed_older <= other.armed_older && armed_newer <= other.armed_newer;
+      for (int stream = 0; stream < 3; stream++) begin
+        int j;
+        j = 0;
+        foreach (formed[i])
+          if (formed[i].stream == stream) begin
+            while (other.formed[j].stream != stream) j++;
+            if (formed[i].processed_by < other.formed[j].processed_by) return 0;
+            j++;
+          end
+      end
+      foreach (deadlines[i]) begin
+        if (deadlines[i].cycle > other.deadlines[i].cycle || deadlines[i].armed_by < other.deadlines[i].armed_by) return 0;
+        if (deadlines[i].armed_by == NEVER && other.deadlines[i].armed_by == NEVER && bounded_from(i) < other.bounded_from(i))
+          return 0;
+        for (int stream = 0; stream < 3; stream++) if (deadlines[i].owed[stream] > other.deadlines[i].owed[stream]) return 0;
+      end
+      return 1;
     endfunction
 
     function bit settled();
@@ -105,18 +145,19 @@ package telde_rtx_scoreboard_pkg;
       return acks.size() != 0 && (sends.size() == 0 || longint'(sends[0].cycle) + REORDER_CYCLES >= longint'(acks[0].cycle));
     endfunction
 
-    // An arming sets the arm bit, which the scan turns into the deadline at its next visit of the row. An arming
-    // within ARM_JOIN_CYCLES of the newer one joins its arm bit, and the older deadline stays. A later arming
-    // drops the older deadline, as if the scan had seen the newer arming by then, because keeping it for a whole
-    // sweep multiplies the worlds past the limit.
+    // An arming sets the arm bit, and the scan's next visit of the row turns it into a deadline that replaces the
+    // one before. The visits are not seen, so every deadline stays live until a timer event is processed. Two
+    // armings in one cycle share their arm bit.
     function void arm();
-      if ((armed_older == NEVER || processed - armed_newer > ARM_JOIN_CYCLES) && armed_newer != NEVER &&
-          armed_newer != processed) begin
-        armed_older = armed_newer;
-        owed_at_older = owed_at_newer;
-      end
-      armed_newer = processed;
-      owed_at_newer = '{grants.size(), completions.size(), retransmits.size()};
+      if (deadlines.size() != 0 && deadlines[$].cycle == processed) return;
+      deadlines.push_back('{cycle: processed, owed: '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())},
+                            step: steps, armed_by: NEVER});
+    endfunction
+
+    // the first output owed on a stream was formed by a step processed before bound
+    function bit overdue(int stream, longint bound);
+      foreach (formed[i]) if (formed[i].stream == stream) return formed[i].processed_by <= bound;
+      return 0;
     endfunction
 
     // A port that has shown nothing for a while owes nothing formed before bound, so the step that formed the
@@ -125,25 +166,29 @@ package telde_rtx_scoreboard_pkg;
       bit moved;
       if (!waiting(stream)) return 0;
       moved = 0;
-      if (processed < bound) begin
-        processed = bound;
-        moved = 1;
-      end
-      if (armed_older != NEVER && owed_at_older[stream] != 0 && armed_older < bound) begin
-        armed_older = bound;
-        moved = 1;
-      end
-      if (armed_newer != NEVER && owed_at_newer[stream] != 0 && armed_newer < bound) begin
-        armed_newer = bound;
-        moved = 1;
-      end
+      if (processed < bound) processed = bound;
+      foreach (deadlines[i])
+        if (deadlines[i].owed[stream] != 0 && deadlines[i].cycle < bound) begin
+          deadlines[i].cycle = bound;
+          moved = 1;
+        end
       return moved;
     endfunction
 
     function void record(event_result_t result);
-      if (result.grant_valid) grants.push_back({result.grant[1:0], result.grant[51:28]});
-      if (result.cpl_valid) completions.push_back(result.cpl);
-      if (result.rtx_valid) retransmits.push_back(result.rtx);
+      steps++;
+      if (result.grant_valid) begin
+        grants.push_back({result.grant[1:0], result.grant[51:28]});
+        formed.push_back('{stream: 0, step: steps, processed_by: NEVER});
+      end
+      if (result.cpl_valid) begin
+        completions.push_back(result.cpl);
+        formed.push_back('{stream: 1, step: steps, processed_by: NEVER});
+      end
+      if (result.rtx_valid) begin
+        retransmits.push_back(result.rtx);
+        formed.push_back('{stream: 2, step: steps, processed_by: NEVER});
+      end
       if (result.continuation.valid) pending.push_back(result.continuation);
       if (result.armed) arm();
       if (result.timeout) timeouts++;
@@ -176,18 +221,22 @@ package telde_rtx_scoreboard_pkg;
       record(result);
     endfunction
 
-    // The newer deadline fires only once the scan has replaced the older one with it.
-    function void apply_timer_event(bit newer, logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
+    // The oldest deadline fires. It expired at a visit that found no later arm bit, so every later arming came
+    // after that visit, which is at least the timeout after its own arming. Only the oldest needs a world: a later
+    // one firing drops the deadlines before it and leaves later bounds on the rest, so its world allows less.
+    function void apply_timer_event(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
       event_result_t result;
+      deadline_t fired;
       processed = cycle;
-      armed_older = NEVER;
-      owed_at_older = '{0, 0, 0};
-      if (newer) begin
-        armed_newer = NEVER;
-        owed_at_newer = '{0, 0, 0};
-      end
+      fired = deadlines.pop_front();
+      foreach (deadlines[i]) if (deadlines[i].cycle < fired.cycle + timer_lower_cycles)
+        deadlines[i].cycle = fired.cycle + timer_lower_cycles;
       apply_timer(qp_context, qp, retry_limit, result);
       record(result);
+    endfunction
+
+    function longint due_next();
+      return deadlines.size() == 0 ? NEVER : due(deadlines[0].cycle);
     endfunction
 
     // Each step that may come next, as a new world. Steps that were possible by cycle since are left out, because
@@ -209,14 +258,9 @@ package telde_rtx_scoreboard_pkg;
         next.apply_pending(qp, cycle);
         out.push_back(next);
       end
-      if (due(armed_older) <= cycle && due(armed_older) > since) begin
+      if (due_next() <= cycle && due_next() > since) begin
         next = copy();
-        next.apply_timer_event(0, qp, retry_limit, cycle);
-        out.push_back(next);
-      end
-      if (due(armed_newer) <= cycle && due(armed_newer) > since) begin
-        next = copy();
-        next.apply_timer_event(1, qp, retry_limit, cycle);
+        next.apply_timer_event(qp, retry_limit, cycle);
         out.push_back(next);
       end
     endfunction
@@ -228,8 +272,7 @@ package telde_rtx_scoreboard_pkg;
       if (sends.size() != 0 && longint'(sends[0].cycle) >= cycle) soonest = longint'(sends[0].cycle) + 1;
       if (acks.size() != 0 && longint'(acks[0].cycle) >= cycle && longint'(acks[0].cycle) + 1 < soonest)
         soonest = longint'(acks[0].cycle) + 1;
-      if (due(armed_older) > cycle && due(armed_older) < soonest) soonest = due(armed_older);
-      if (due(armed_newer) > cycle && due(armed_newer) < soonest) soonest = due(armed_newer);
+      if (due_next() > cycle && due_next() < soonest) soonest = due_next();
       return soonest;
     endfunction
 
@@ -251,16 +294,39 @@ package telde_rtx_scoreboard_pkg;
       endcase
     endfunction
 
-    function bit take(int stream, logic [63:0] value);
+    // Steps are processed in order, so an output taken at cycle tells that every step up to its own was processed
+    // before cycle.
+    function bit take(int stream, logic [63:0] value, longint cycle);
+      formed_t taken;
       if (!owes_first(stream, value)) return 0;
       case (stream)
         0: void'(grants.pop_front());
         1: void'(completions.pop_front());
         default: void'(retransmits.pop_front());
       endcase
-      if (owed_at_older[stream] != 0) owed_at_older[stream]--;
-      if (owed_at_newer[stream] != 0) owed_at_newer[stream]--;
+      foreach (formed[i])
+        if (formed[i].stream == stream) begin
+          taken = formed[i];
+          formed.delete(i);
+          break;
+        end
+      foreach (formed[i]) if (formed[i].step <= taken.step && formed[i].processed_by > cycle) formed[i].processed_by = cycle;
+      foreach (deadlines[i]) begin
+        deadline_t armed;
+        armed = deadlines[i];
+        if (armed.owed[stream] != 0) armed.owed[stream]--;
+        if (armed.step <= taken.step && armed.armed_by > cycle) armed.armed_by = cycle;
+        deadlines[i] = armed;
+      end
+      drop_replaced();
       return 1;
+    endfunction
+
+    // A deadline expires at a visit no earlier than the timeout after its arming, and only while the next arm bit
+    // is not yet set. Once the next arming is known to come before that, the deadline was replaced unfired.
+    function void drop_replaced();
+      for (int i = deadlines.size() - 2; i >= 0; i--)
+        if (deadlines[i + 1].armed_by + ARM_MARGIN_CYCLES <= deadlines[i].cycle + timer_lower_cycles) deadlines.delete(i);
     endfunction
   endclass
 
@@ -333,10 +399,7 @@ package telde_rtx_scoreboard_pkg;
         fresh.qp_context = '0;
         fresh.timeouts = 0;
         fresh.processed = 0;
-        fresh.armed_older = NEVER;
-        fresh.armed_newer = NEVER;
-        fresh.owed_at_older = '{0, 0, 0};
-        fresh.owed_at_newer = '{0, 0, 0};
+        fresh.steps = 0;
         fresh.describe();
         worlds[qp].delete();
         worlds[qp].push_back(fresh);
@@ -474,7 +537,7 @@ package telde_rtx_scoreboard_pkg;
       if (abandoned[qp]) return;
       set = new;
       foreach (worlds[qp][i])
-        if (worlds[qp][i].take(stream, value)) begin
+        if (worlds[qp][i].take(stream, value, cycle)) begin
           worlds[qp][i].describe();
           void'(set.add(worlds[qp][i]));
         end
@@ -592,12 +655,25 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     // An output leaves its port at most HOLD_CYCLES after its event issues when the port has been empty, because
-    // no stage after issue stalls and the output queues are passed while empty.
+    // no stage after issue stalls and the output queues are passed while empty. A world that still owes an output
+    // of a step processed before that bound is dropped, and in the others the step behind the first owed output is
+    // held back to the bound.
     function void port_idle(int stream, longint cycle);
       for (int qp = 0; qp < QP_COUNT; qp++) begin
+        qp_world kept[$];
         bit moved;
         if (abandoned[qp]) continue;
         moved = 0;
+        foreach (worlds[qp][i])
+          if (worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) moved = 1;
+          else kept.push_back(worlds[qp][i]);
+        if (kept.size() == 0) begin
+          report($sformatf("cycle %0d qp %0d: %s never seen, although the port has been empty since its event (%0d orders)",
+                           cycle, qp, expectation(worlds[qp][0], stream), worlds[qp].size()));
+          abandoned[qp] = 1;
+          continue;
+        end
+        worlds[qp] = kept;
         foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
         if (moved) regroup(10'(qp), cycle);
       end
@@ -651,17 +727,22 @@ package telde_rtx_scoreboard_pkg;
                                               send_text(sends[0])));
     endfunction
 
-    function int timeout_total();
-      int total;
-      total = 0;
-      for (int qp = 0; qp < QP_COUNT; qp++) total += worlds[qp][0].timeouts;
-      return total;
-    endfunction
-
-    function bit timeouts_known();
-      for (int qp = 0; qp < QP_COUNT; qp++)
-        foreach (worlds[qp][i]) if (worlds[qp][i].timeouts != worlds[qp][0].timeouts) return 0;
-      return 1;
+    // The timeout counter lies between the sums of each QP's fewest and most timeouts over its worlds.
+    function void timeout_range(output longint low, output longint high);
+      low = 0;
+      high = 0;
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        int fewest;
+        int most;
+        fewest = worlds[qp][0].timeouts;
+        most = worlds[qp][0].timeouts;
+        foreach (worlds[qp][i]) begin
+          if (worlds[qp][i].timeouts < fewest) fewest = worlds[qp][i].timeouts;
+          if (worlds[qp][i].timeouts > most) most = worlds[qp][i].timeouts;
+        end
+        low += fewest;
+        high += most;
+      end
     endfunction
   endclass
 

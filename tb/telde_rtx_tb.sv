@@ -831,13 +831,16 @@ module telde_rtx_tb;
   // counters against what the bench saw
   task automatic check_counters();
     logic [31:0] value;
+    longint low;
+    longint high;
     register_expect(REG_GRANTS, 32'(board.grants_granted));
     register_expect(REG_REJECTS, 32'(board.grants_rejected));
     register_expect(REG_ACK_EVENTS, 32'(board.ack_events));
     register_expect(REG_RTX_COMMANDS, 32'(board.retransmit_commands));
     register_expect(REG_COMPLETIONS, 32'(board.completion_count));
-    if (board.timeouts_known()) register_expect(REG_TIMEOUTS, 32'(board.timeout_total()));
-    else register_read(REG_TIMEOUTS, value);
+    board.timeout_range(low, high);
+    register_read(REG_TIMEOUTS, value);
+    if (value < low || value > high) fail($sformatf("register %h reads %0d timeouts, expected %0d to %0d", REG_TIMEOUTS, value, low, high));
   endtask
 
   task automatic check_configuration();

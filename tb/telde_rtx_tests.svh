@@ -631,7 +631,7 @@ task automatic test_hazard();
   int group[$];
   longint send_to_grant;
   longint ack_to_cpl;
-  cycle_limit = 40000;
+  cycle_limit = 60000;
   enumerate(8'd6);
   timers_off();
   for (int qp = 0; qp < 24; qp++) open_qp(qp, 1000 * qp);
@@ -778,6 +778,65 @@ task automatic test_hazard();
   // the turn rotates: sends and NAKs both waiting, with no bank or order conflict, issue alternately
   hazard_alternate(12);
   acknowledge_all();
+
+  timer_after_ack(803, 801, 802);
+  timers_off();
+  settle();
+endtask
+
+// A timer event for qp issued three cycles after an ACK for qp, with events for two QPs of other banks between
+// them, must take its context from the ACK's result and not from a bank read. The timer event is the last issue of
+// this window, so it is seen only by a later output: a stale context puts back the WR that the ACK retired, and the
+// next round's ACK retires it twice or the re-armed timer resends it. A lone timeout first gives the cycle in which
+// the row's timer events issue, and the ACK is then moved across that cycle one round at a time.
+task automatic timer_after_ack(int qp, int first_filler, int second_filler);
+  longint issue;
+  longint start;
+  longint send_edge;
+  int next_psn;
+  register_write(REG_RETRY_LIMIT, 15);
+  register_write(REG_TICK_DIV, 0);
+  register_write(REG_TIMEOUT, 64);
+  open_qp(qp, 5000);
+  open_qp(first_filler, 0);
+  open_qp(second_filler, 0);
+  settle();
+
+  // a lone timeout, whose command leaves 6 cycles after its issue
+  wr_counter++;
+  send(OP_SEND, qp, wr_counter, 1);
+  expect_rtx(qp, wr_counter, 5000, 0, 1);
+  issue = -1;
+  start = edge_count;
+  while (issue < 0 && edge_count - start < 1000) begin
+    @(negedge clk);
+    if (held_rtx_valid && held_rtx_ready && held_rtx_data[9:0] == qp) issue = edge_count - 6;
+  end
+  if (issue < 0) begin
+    fail($sformatf("QP %0d: no timeout within 1000 cycles", qp));
+    return;
+  end
+  ack(KIND_ACK, qp, 5001);
+  expect_cpl(qp, wr_counter, 1, CPL_DONE);
+  settle();
+  next_psn = 5001;
+
+  // Each send arms halfway between two visits of the row, so its deadline is taken at the next visit and fires
+  // at the one after, 196 cycles after the send. The ACK reaches I1 two cycles after its handshake.
+  for (int offset = -12; offset <= 8; offset++) begin
+    while ((edge_count - issue) % SCAN_SWEEP != 60) @(negedge clk);
+    send_edge = edge_count;
+    wr_counter++;
+    send(OP_SEND, qp, wr_counter, 1);
+    expect_grant(GRANTED, qp, wr_counter, next_psn, 1, OP_SEND);
+    expect_cpl(qp, wr_counter, 1, CPL_DONE);
+    while (edge_count < send_edge + 196 - 5 + offset - 1) @(negedge clk);
+    ack(KIND_ACK, qp, next_psn + 1);
+    ack(KIND_ACK, first_filler, 0);
+    ack(KIND_ACK, second_filler, 0);
+    next_psn++;
+    settle();
+  end
 endtask
 
 // Uncontended cycles from a send to its grant and from an ACK to its completion, each event alone on qp
