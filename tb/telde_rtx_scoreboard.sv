@@ -19,19 +19,19 @@ package telde_rtx_scoreboard_pkg;
   } input_event_t;
 
   // An arming whose deadline may still fire, with the outputs still owed on each stream that were formed before it.
-  // The arming's step was processed before armed_by, known once an output of that or a later step has been taken.
+  // Its step was processed before armed_by, known once the output of each stream at index from, which is of that
+  // step or a later one, or an output after it has been taken.
   typedef struct {
     longint cycle;
     int owed[3];
-    int step;
+    int from[3];
     longint armed_by;
   } deadline_t;
 
-  // The stream and step of an owed output, and the cycle by which that step was processed, known once an output
-  // of the same or a later step has been taken.
+  // an owed output, with the same bound on the step that formed it
   typedef struct {
     int stream;
-    int step;
+    int from[3];
     longint processed_by;
   } formed_t;
 
@@ -47,7 +47,6 @@ package telde_rtx_scoreboard_pkg;
     logic [31:0] completions[$];
     logic [63:0] retransmits[$];
     formed_t formed[$];
-    int steps;
     int timeouts;
 
     // Lower bounds of the cycles in which the latest step and the armings whose deadlines may still fire were
@@ -58,7 +57,6 @@ package telde_rtx_scoreboard_pkg;
 
     // set membership
     string shape;
-    qp_world sibling;
     bit dropped;
 
     function qp_world copy();
@@ -72,7 +70,6 @@ package telde_rtx_scoreboard_pkg;
       twin.completions = completions;
       twin.retransmits = retransmits;
       twin.formed = formed;
-      twin.steps = steps;
       twin.timeouts = timeouts;
       twin.processed = processed;
       twin.deadlines = deadlines;
@@ -80,45 +77,70 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     // Every world of a QP holds the same inputs, so the count left on each source names the ones not yet processed.
-    // The cycles are left out, because the ports do not show them. The order of the steps behind the owed outputs
-    // is kept, because an output taken bounds the steps before it.
+    // The cycles are left out, because the ports do not show them.
     function void describe();
       shape = $sformatf("%h|%0d|%0d|%0d|%0d|", qp_context, timeouts, sends.size(), acks.size(), deadlines.size());
       foreach (pending[i]) shape = {shape, $sformatf("p%h", pending[i])};
       foreach (grants[i]) shape = {shape, $sformatf("g%h", grants[i])};
       foreach (completions[i]) shape = {shape, $sformatf("c%h", completions[i])};
       foreach (retransmits[i]) shape = {shape, $sformatf("r%h", retransmits[i])};
-      shape = {shape, "|"};
-      foreach (formed[i]) shape = {shape, $sformatf("%s%0d", i != 0 && formed[i].step == formed[i - 1].step ? "" : ".", formed[i].stream)};
     endfunction
 
-    // the first owed output whose taking bounds the arming of deadline
-    function int bounded_from(int deadline);
-      foreach (formed[j]) if (formed[j].step >= deadlines[deadline].step) return j;
-      return formed.size();
-    endfunction
 
-    // A world of the same shape whose armings are nowhere later, are held back by no more owed outputs and are
-    // bounded by no more of them, allows everything that the other allows. The cycle of the latest step is left out, because every later step is
-    // taken in a later expansion and only the armings carry a cycle forward.
-    function bit covers(qp_world other);
+    // Worlds of one shape differ only in their bounds, so one world with the weaker bound of each allows
+    // everything that either allows. Returns 1 when a bound of this world was weakened.
+    function bit merge(qp_world other);
+      bit weakened;
+      weakened = 0;
       for (int stream = 0; stream < 3; stream++) begin
         int j;
         j = 0;
         foreach (formed[i])
           if (formed[i].stream == stream) begin
+            formed_t mine;
+            formed_t theirs;
             while (other.formed[j].stream != stream) j++;
-            if (formed[i].processed_by < other.formed[j].processed_by) return 0;
+            mine = formed[i];
+            theirs = other.formed[j];
+            if (theirs.processed_by > mine.processed_by) begin
+              mine.processed_by = theirs.processed_by;
+              weakened = 1;
+            end
+            for (int bounding = 0; bounding < 3; bounding++)
+              if (theirs.from[bounding] > mine.from[bounding]) begin
+                mine.from[bounding] = theirs.from[bounding];
+                weakened = 1;
+              end
+            formed[i] = mine;
             j++;
           end
       end
       foreach (deadlines[i]) begin
-        if (deadlines[i].cycle > other.deadlines[i].cycle || deadlines[i].armed_by < other.deadlines[i].armed_by) return 0;
-        if (deadlines[i].armed_by == NEVER && other.deadlines[i].armed_by == NEVER && bounded_from(i) < other.bounded_from(i))
-          return 0;
-        for (int stream = 0; stream < 3; stream++) if (deadlines[i].owed[stream] > other.deadlines[i].owed[stream]) return 0;
+        deadline_t mine;
+        deadline_t theirs;
+        mine = deadlines[i];
+        theirs = other.deadlines[i];
+        if (theirs.cycle < mine.cycle) begin
+          mine.cycle = theirs.cycle;
+          weakened = 1;
+        end
+        if (theirs.armed_by > mine.armed_by) begin
+          mine.armed_by = theirs.armed_by;
+          weakened = 1;
+        end
+        for (int stream = 0; stream < 3; stream++) begin
+          if (theirs.owed[stream] < mine.owed[stream]) begin
+            mine.owed[stream] = theirs.owed[stream];
+            weakened = 1;
+          end
+          if (theirs.from[stream] > mine.from[stream]) begin
+            mine.from[stream] = theirs.from[stream];
+            weakened = 1;
+          end
+        end
+        deadlines[i] = mine;
       end
-      return 1;
+      return weakened;
     endfunction
 
     function bit settled();
@@ -148,10 +170,10 @@ package telde_rtx_scoreboard_pkg;
     // An arming sets the arm bit, and the scan's next visit of the row turns it into a deadline that replaces the
     // one before. The visits are not seen, so every deadline stays live until a timer event is processed. Two
     // armings in one cycle share their arm bit.
-    function void arm();
+    function void arm(int from[3]);
       if (deadlines.size() != 0 && deadlines[$].cycle == processed) return;
       deadlines.push_back('{cycle: processed, owed: '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())},
-                            step: steps, armed_by: NEVER});
+                            from: from, armed_by: NEVER});
     endfunction
 
     // the first output owed on a stream was formed by a step processed before bound
@@ -176,21 +198,22 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     function void record(event_result_t result);
-      steps++;
+      int from[3];
+      from = '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())};
       if (result.grant_valid) begin
         grants.push_back({result.grant[1:0], result.grant[51:28]});
-        formed.push_back('{stream: 0, step: steps, processed_by: NEVER});
+        formed.push_back('{stream: 0, from: from, processed_by: NEVER});
       end
       if (result.cpl_valid) begin
         completions.push_back(result.cpl);
-        formed.push_back('{stream: 1, step: steps, processed_by: NEVER});
+        formed.push_back('{stream: 1, from: from, processed_by: NEVER});
       end
       if (result.rtx_valid) begin
         retransmits.push_back(result.rtx);
-        formed.push_back('{stream: 2, step: steps, processed_by: NEVER});
+        formed.push_back('{stream: 2, from: from, processed_by: NEVER});
       end
       if (result.continuation.valid) pending.push_back(result.continuation);
-      if (result.armed) arm();
+      if (result.armed) arm(from);
       if (result.timeout) timeouts++;
       drop_stale_fatal();
     endfunction
@@ -297,7 +320,6 @@ package telde_rtx_scoreboard_pkg;
     // Steps are processed in order, so an output taken at cycle tells that every step up to its own was processed
     // before cycle.
     function bit take(int stream, logic [63:0] value, longint cycle);
-      formed_t taken;
       if (!owes_first(stream, value)) return 0;
       case (stream)
         0: void'(grants.pop_front());
@@ -306,16 +328,22 @@ package telde_rtx_scoreboard_pkg;
       endcase
       foreach (formed[i])
         if (formed[i].stream == stream) begin
-          taken = formed[i];
           formed.delete(i);
           break;
         end
-      foreach (formed[i]) if (formed[i].step <= taken.step && formed[i].processed_by > cycle) formed[i].processed_by = cycle;
+      foreach (formed[i]) begin
+        formed_t owed;
+        owed = formed[i];
+        if (owed.from[stream] == 0 && owed.processed_by > cycle) owed.processed_by = cycle;
+        if (owed.from[stream] != 0) owed.from[stream]--;
+        formed[i] = owed;
+      end
       foreach (deadlines[i]) begin
         deadline_t armed;
         armed = deadlines[i];
         if (armed.owed[stream] != 0) armed.owed[stream]--;
-        if (armed.step <= taken.step && armed.armed_by > cycle) armed.armed_by = cycle;
+        if (armed.from[stream] == 0 && armed.armed_by > cycle) armed.armed_by = cycle;
+        if (armed.from[stream] != 0) armed.from[stream]--;
         deadlines[i] = armed;
       end
       drop_replaced();
@@ -330,28 +358,30 @@ package telde_rtx_scoreboard_pkg;
     endfunction
   endclass
 
-  // The worlds of one QP, each shape kept once unless its cycles differ and neither covers the other.
+  // The worlds of one QP, one for each shape.
   class world_set;
     qp_world items[$];
     qp_world first[string];
     int live;
+    bit weakened;
 
-    function bit add(qp_world world);
+    // Returns the world that now stands for the shape when it is new or weaker than before, and needs its steps.
+    function qp_world add(qp_world world);
       if (first.exists(world.shape)) begin
-        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
-          if (!other.dropped && other.covers(world)) return 0;
-        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
-          if (!other.dropped && world.covers(other)) begin
-            other.dropped = 1;
-            live--;
-          end
-        world.sibling = first[world.shape];
-      end else world.sibling = null;
+        qp_world joined;
+        joined = first[world.shape].copy();
+        joined.shape = world.shape;
+        if (!joined.merge(world)) return null;
+        first[world.shape].dropped = 1;
+        live--;
+        weakened = 1;
+        world = joined;
+      end
       world.dropped = 0;
       first[world.shape] = world;
       items.push_back(world);
       live++;
-      return 1;
+      return world;
     endfunction
 
     function void collect(ref qp_world out[$]);
@@ -399,7 +429,6 @@ package telde_rtx_scoreboard_pkg;
         fresh.qp_context = '0;
         fresh.timeouts = 0;
         fresh.processed = 0;
-        fresh.steps = 0;
         fresh.describe();
         worlds[qp].delete();
         worlds[qp].push_back(fresh);
@@ -487,13 +516,17 @@ package telde_rtx_scoreboard_pkg;
       world_set set;
       qp_world work[$];
       set = new;
-      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
-      foreach (worlds[qp][i]) worlds[qp][i].successors(qp, retry_limit, cycle, expanded[qp], work);
+      foreach (worlds[qp][i]) begin
+        qp_world added;
+        added = set.add(worlds[qp][i]);
+        if (added != null) added.successors(qp, retry_limit, cycle, added == worlds[qp][i] ? expanded[qp] : LONG_AGO, work);
+      end
       while (work.size() != 0) begin
         qp_world world;
         world = work.pop_front();
         world.describe();
-        if (!set.add(world)) continue;
+        world = set.add(world);
+        if (world == null) continue;
         if (set.live > WORLD_LIMIT) begin
           report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
           abandoned[qp] = 1;
@@ -541,6 +574,7 @@ package telde_rtx_scoreboard_pkg;
           worlds[qp][i].describe();
           void'(set.add(worlds[qp][i]));
         end
+      if (set.weakened) again(qp);
       if (set.live == 0) begin
         string text;
         qp_world world;
@@ -685,6 +719,7 @@ package telde_rtx_scoreboard_pkg;
       foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
       set.collect(worlds[qp]);
       settle_wake(qp, cycle);
+      if (set.weakened) again(qp);
     endfunction
 
     // A send without its grant, or a QP of which no world has processed everything with every output seen. The
