@@ -55,9 +55,11 @@ package telde_rtx_scoreboard_pkg;
     longint processed;
     deadline_t deadlines[$];
 
-    // set membership
+    // Set membership. Every step possible up to cycle since is in the set, and a world waiting in the work
+    // list of an expansion is queued.
     string shape;
-    bit dropped;
+    longint since;
+    bit queued;
 
     function qp_world copy();
       qp_world twin;
@@ -87,8 +89,8 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
 
-    // Worlds of one shape differ only in their bounds, so one world with the weaker bound of each allows
-    // everything that either allows. Returns 1 when a bound of this world was weakened.
+    // Worlds of one shape differ only in their bounds, so this world takes the weaker bound of each and then
+    // allows everything that either allowed. Returns 1 when a bound of this world was weakened.
     function bit merge(qp_world other);
       bit weakened;
       weakened = 0;
@@ -362,38 +364,31 @@ package telde_rtx_scoreboard_pkg;
   class world_set;
     qp_world items[$];
     qp_world first[string];
-    int live;
     bit weakened;
 
-    // Returns the world that now stands for the shape when it is new or weaker than before, and needs its steps.
-    function qp_world add(qp_world world);
+    // Returns the world that stands for the shape, which is the world itself when the shape is new. Otherwise
+    // the world held takes the weaker bounds, and when that weakens it, its steps are taken again in full.
+    function qp_world add(qp_world world, output bit changed);
+      qp_world held;
       if (first.exists(world.shape)) begin
-        qp_world joined;
-        joined = first[world.shape].copy();
-        joined.shape = world.shape;
-        if (!joined.merge(world)) return null;
-        first[world.shape].dropped = 1;
-        live--;
-        weakened = 1;
-        world = joined;
+        held = first[world.shape];
+        changed = held.merge(world);
+        if (changed) begin
+          held.since = LONG_AGO;
+          weakened = 1;
+        end
+        return held;
       end
-      world.dropped = 0;
       first[world.shape] = world;
       items.push_back(world);
-      live++;
+      changed = 1;
       return world;
-    endfunction
-
-    function void collect(ref qp_world out[$]);
-      out.delete();
-      foreach (items[i]) if (!items[i].dropped) out.push_back(items[i]);
     endfunction
   endclass
 
   class telde_rtx_scoreboard;
     qp_world worlds[QP_COUNT][$];
-    // the set of each QP holds every step possible up to cycle expanded, and nothing new is possible before wake
-    longint expanded[QP_COUNT];
+    // nothing new is possible before wake
     longint wake[QP_COUNT];
     // a QP is no longer checked after its first mismatch, so one fault is reported once
     bit abandoned[QP_COUNT];
@@ -429,10 +424,10 @@ package telde_rtx_scoreboard_pkg;
         fresh.qp_context = '0;
         fresh.timeouts = 0;
         fresh.processed = 0;
+        fresh.since = LONG_AGO;
         fresh.describe();
         worlds[qp].delete();
         worlds[qp].push_back(fresh);
-        expanded[qp] = LONG_AGO;
         wake[qp] = NEVER;
         abandoned[qp] = 0;
         ack_cycles[qp].delete();
@@ -461,7 +456,7 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     function void again(logic [9:0] qp);
-      expanded[qp] = LONG_AGO;
+      foreach (worlds[qp][i]) worlds[qp][i].since = LONG_AGO;
       wake[qp] = 0;
     endfunction
 
@@ -510,33 +505,49 @@ package telde_rtx_scoreboard_pkg;
       ack_events++;
     endfunction
 
-    // Branch every world of a QP on each step that has become possible, and every new world on all its steps,
-    // until nothing new appears.
+    // Branch every world of a QP on each step that has become possible, and every new or weakened world on all
+    // its steps, until nothing new appears. The work list is taken in order, so the worlds after n steps are
+    // merged before any of them is branched, and a world is seldom branched twice.
     function void expand(logic [9:0] qp, longint cycle);
       world_set set;
       qp_world work[$];
+      qp_world next[$];
       set = new;
       foreach (worlds[qp][i]) begin
-        qp_world added;
-        added = set.add(worlds[qp][i]);
-        if (added != null) added.successors(qp, retry_limit, cycle, added == worlds[qp][i] ? expanded[qp] : LONG_AGO, work);
+        qp_world held;
+        bit changed;
+        held = set.add(worlds[qp][i], changed);
+        if (!held.queued) begin
+          held.queued = 1;
+          work.push_back(held);
+        end
       end
       while (work.size() != 0) begin
         qp_world world;
         world = work.pop_front();
-        world.describe();
-        world = set.add(world);
-        if (world == null) continue;
-        if (set.live > WORLD_LIMIT) begin
-          report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
-          abandoned[qp] = 1;
-          return;
+        world.queued = 0;
+        next.delete();
+        world.successors(qp, retry_limit, cycle, world.since, next);
+        world.since = cycle;
+        foreach (next[i]) begin
+          qp_world held;
+          bit changed;
+          next[i].describe();
+          next[i].since = LONG_AGO;
+          next[i].queued = 0;
+          held = set.add(next[i], changed);
+          if (!changed || held.queued) continue;
+          if (set.items.size() > WORLD_LIMIT) begin
+            report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
+            abandoned[qp] = 1;
+            return;
+          end
+          held.queued = 1;
+          work.push_back(held);
         end
-        world.successors(qp, retry_limit, cycle, LONG_AGO, work);
       end
-      set.collect(worlds[qp]);
+      worlds[qp] = set.items;
       if (worlds[qp].size() > peak_worlds) peak_worlds = worlds[qp].size();
-      expanded[qp] = cycle;
       settle_wake(qp, cycle);
     endfunction
 
@@ -571,11 +582,12 @@ package telde_rtx_scoreboard_pkg;
       set = new;
       foreach (worlds[qp][i])
         if (worlds[qp][i].take(stream, value, cycle)) begin
+          bit changed;
           worlds[qp][i].describe();
-          void'(set.add(worlds[qp][i]));
+          void'(set.add(worlds[qp][i], changed));
         end
-      if (set.weakened) again(qp);
-      if (set.live == 0) begin
+      if (set.weakened) wake[qp] = 0;
+      if (set.items.size() == 0) begin
         string text;
         qp_world world;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
@@ -586,7 +598,7 @@ package telde_rtx_scoreboard_pkg;
         abandoned[qp] = 1;
         return;
       end
-      set.collect(worlds[qp]);
+      worlds[qp] = set.items;
       if (learn(qp)) keep_ack_order(cycle);
     endfunction
 
@@ -695,31 +707,27 @@ package telde_rtx_scoreboard_pkg;
     function void port_idle(int stream, longint cycle);
       for (int qp = 0; qp < QP_COUNT; qp++) begin
         qp_world kept[$];
+        bit late;
         bit moved;
         if (abandoned[qp]) continue;
-        moved = 0;
-        foreach (worlds[qp][i])
-          if (worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) moved = 1;
-          else kept.push_back(worlds[qp][i]);
-        if (kept.size() == 0) begin
-          report($sformatf("cycle %0d qp %0d: %s never seen, although the port has been empty since its event (%0d orders)",
-                           cycle, qp, expectation(worlds[qp][0], stream), worlds[qp].size()));
-          abandoned[qp] = 1;
-          continue;
+        late = 0;
+        foreach (worlds[qp][i]) if (worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) late = 1;
+        if (late) begin
+          foreach (worlds[qp][i]) if (!worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) kept.push_back(worlds[qp][i]);
+          if (kept.size() == 0) begin
+            report($sformatf("cycle %0d qp %0d: %s never seen, although the port has been empty since its event (%0d orders)",
+                             cycle, qp, expectation(worlds[qp][0], stream), worlds[qp].size()));
+            abandoned[qp] = 1;
+            continue;
+          end
+          worlds[qp] = kept;
         end
-        worlds[qp] = kept;
-        foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
-        if (moved) regroup(10'(qp), cycle);
-      end
-    endfunction
 
-    function void regroup(logic [9:0] qp, longint cycle);
-      world_set set;
-      set = new;
-      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
-      set.collect(worlds[qp]);
-      settle_wake(qp, cycle);
-      if (set.weakened) again(qp);
+        // holding back changes no shape, so the worlds need no merge
+        moved = late;
+        foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
+        if (moved) settle_wake(10'(qp), cycle);
+      end
     endfunction
 
     // A send without its grant, or a QP of which no world has processed everything with every output seen. The
