@@ -2,11 +2,12 @@
 Telde-RTX checks
 ================
 
-The sign-off command judges function, timing, layout and the decks. Four
+The sign-off command judges function, timing, layout and the decks. Five
 scripts in ``scripts/`` cover the targets that it does not measure: scan
 shift through every chain of the final netlist, unknown values at the control
-outputs after reset, clock insertion delay and skew, and the layer RC table
-with its agreement between global routing and extraction. Each script prints
+outputs after reset, clock insertion delay and skew, the layer RC table
+with its agreement between global routing and extraction, and the setup
+margin of each stage of the flow. Each script prints
 one line per finding, ends with a PASS or FAIL line and exits with a non-zero
 status on any failure. A script that cannot run its check fails in the same
 way. A missing tool, file, library or report section, a line it cannot parse,
@@ -193,26 +194,40 @@ placed database is given, the failure for a missing tree.
 Layer RC table
 ==============
 
-``python3 scripts/rc_table.py`` derives the per-layer resistance and
-capacitance that the flow uses before routing from an OpenRCX extraction of
-this block, writes them as ``flow/layer_rc.tcl``, and checks the global-route
-estimate against extraction with the new table.
+The flow estimates wire parasitics before detailed routing from the
+per-layer resistance and capacitance in ``flow/layer_rc.tcl``, which every
+stage sources through ``LAYER_PARASITICS_FILE``. ``scripts/rc_table.py``
+fits that table to an OpenRCX extraction of this block (``make layer-rc``)
+and checks the global-route estimate that the flow used against extraction
+(``make layer-rc-check``, run by ``make signoff``).
 
 .. code-block:: none
 
-   python3 scripts/rc_table.py --routed RESULTS/6_final.odb --global-route RESULTS/5_1_grt.odb \
-       --out flow/layer_rc.tcl --work build/rc_table --run "run name and commit"
+   make layer-rc RC_RUN=signoff-8 RC_COMMIT=280744a
+   make layer-rc-check
 
-``scripts/rc_table.tcl`` does the openroad work in three sessions. In
-``extract`` mode it extracts the routed database with the kit's
+Both take the routed database before the ECO (``5_2_route.odb``) and the
+global-route database (``5_1_grt.odb``) of one run, and the libraries of
+the platform copy that the flow used. ``scripts/rc_table.tcl`` does the
+openroad work in four session modes: ``routed`` and ``global`` for the fit,
+``extract`` and ``estimate`` for the check.
+
+OpenRCX takes via resistance from the technology in the database, and
+``set_layer_rc -via`` in a flow stage writes the table's values there, so a
+routed database carries the via resistance of the table that built it. Both
+extracting modes therefore source the kit's ``setRC.tcl`` before
+``extract_parasitics``, which sets the kit's via resistance, as sign-off
+does. Without it the fit would read back the previous table's vias, scaled
+once more.
+
+Fit
+---
+
+``routed`` mode extracts the routed database with the kit's
 ``rcx_patterns.rules`` and writes, for every routed net, its length on each
 metal layer, its via count on each cut layer, and its extracted ground and
-coupling capacitance and resistance. In ``lengths`` mode it writes the same
-lengths and via counts from the global routes of the global-route database,
-as the estimate counts them. In ``estimate`` mode it sources the new table
-and estimates parasitics from the global routes. The extraction and the
-estimate read the WC libraries and the functional SDC with propagated clocks
-and its derates, and write the setup slack of every endpoint.
+coupling capacitance and resistance. ``global`` mode writes the same lengths
+and via counts from the global routes, as the estimate counts them.
 
 The fit is an ordinary least-squares fit over the signal nets that both
 databases hold. Total capacitance, ground and coupling together, is fitted
@@ -224,20 +239,40 @@ such in the table. A fitted value outside 0.2 to 5 times the platform's value
 stops the script, since it points to a unit or parsing fault.
 
 Global routing counts longer wires and fewer vias than detailed routing. The
-table therefore multiplies
-every fitted value by one factor for capacitance and one for resistance,
-chosen so that the global-route lengths and vias of the same nets give the
-extracted totals. The relative values of the layers stay those of the
-extraction. A factor outside 0.5 to 2 stops the script. ``--lengths routed``
-writes the unscaled values, and ``--lengths global`` fits directly against
-the global-route lengths.
+table therefore multiplies every fitted value by one factor for capacitance
+and one for resistance, chosen so that the global-route lengths and vias of
+the same nets give the extracted totals. The relative values of the layers
+stay those of the extraction. A factor outside 0.5 to 2 stops the script.
+``--lengths routed`` writes the unscaled values, and ``--lengths global``
+fits directly against the global-route lengths.
 
 Clock nets, and nets with a non-default rule, are left out of the fit and
 give one average for ``set_wire_rc -clock``. The routed-length-weighted
 average of the unscaled signal layers gives ``set_wire_rc -signal`` for
 placement estimates. The table is in the kit's Liberty units, kohm and fF
-per um and kohm a via, and its header names the database, the run and the
-factors.
+per um and kohm a via. Its header names the two databases, the run and the
+commit, and the fit stops when ``--run`` or ``--commit`` is missing.
+
+Check
+-----
+
+``estimate`` mode repeats the global-route stage's last estimate: it reads
+``5_1_grt.odb`` and the constraints that the stage wrote
+(``5_1_grt.sdc``), sources the committed table and runs
+``estimate_parasitics -global_routing`` on the stage's own global routes.
+``extract`` mode reads ``5_2_route.odb`` with the same constraints and
+extracts it. Both read the WC libraries of the platform copy and set
+propagated clocks, and the derates come with the constraints. Each writes
+the setup slack of every endpoint, the total wire capacitance and the cells
+with signal pins. The written constraints carry the reference register of
+the port budgets that the flow chose, so both sides hang the budgets on the
+same clock pin.
+
+The check fails when the two databases differ in any cell or master, or
+when an endpoint is timed on one side only, since the comparison would then
+judge a netlist change rather than the estimate. The ECO's swaps and the
+fill come after ``5_2_route.odb``, which is why the check does not use the
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -252,14 +287,123 @@ factors.
    * - endpoints with at least 35 ps at global routing
      - none below 0 ps after extraction
 
-With the scaled table the total capacitance agrees by construction, up to
-the residual of the fit and the nets that only one side holds, so the two
-slack comparisons are the independent ones. The estimate and the extraction
-come from two databases of the same run, so an endpoint that exists in one
-of them only is reported and not compared.
 Coupling capacitance is counted as capacitance to ground in both. Only the
-WC corner is compared.
+WC corner is compared, with the flow's constraints, which leave the test
+pins free. Sign-off times the functional and the shift mode separately, so
+its count of timed endpoints is the sum of the two modes, and the check's
+count equals that of the functional mode. The check also writes the 200
+worst endpoints of either side with both slacks (``worst_paths.csv``) and
+prints the spread of the difference over the 100 worst of each.
 
-``tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB [SDC]`` gives
-the script a placed database as the routed one and a platform whose
-``setRC.tcl`` sets nothing, and expects a failure for each.
+``tests/rc_table/run.sh ROUTED_ODB GLOBAL_ROUTE_ODB PLACED_ODB
+[PLATFORM_DIR]`` gives the check a table with twice the committed
+capacitance and a placed database as the routed one, and gives the fit no
+run name and a platform whose ``setRC.tcl`` sets nothing. It expects a
+failure for each.
+
+Stage margins
+=============
+
+``make stage-margins`` runs ``scripts/stage_margins.py``, which holds the
+worst setup slack at SS after each stage's repair to the stage margins of the
+specification. The figures are those that the stages of the flow saw: each
+database is timed with the constraints that its stage wrote to the results
+folder and with the parasitics that its stage estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 40 13
+
+   * - stage
+     - database and SDC
+     - parasitics
+     - margin (ps)
+   * - placement
+     - ``3_place.odb``, ``3_place.sdc``
+     - placement estimate with ``flow/layer_rc.tcl``
+     - 120
+   * - clock tree
+     - ``4_cts.odb``, ``4_cts.sdc``
+     - placement estimate with ``flow/layer_rc.tcl``, clock wires at the
+       M6 values
+     - 70
+   * - global route
+     - ``5_1_grt.odb``, ``5_1_grt.sdc``
+     - estimate from the global routes stored in the database, with
+       ``flow/layer_rc.tcl``
+     - 35
+   * - sign-off
+     - the sign-off command's ``report.json``
+     - the command's own extraction
+     - 0
+
+``scripts/stage_margins.tcl`` times one database in an openroad session of
+its own, with the kit's SS libraries in all three flavours and the macros'
+single view, read as ``scripts/corner_libraries.tcl`` reads them. The
+stage's SDC carries the propagated clocks and the port delays that follow
+the built tree, as the flow's post-tree hook set them. The flow's detailed
+placement step reads the platform's ``setRC.tcl`` after the project's table,
+so the placement repair hook reads the table again. Until it did, in run
+signoff-8 and before, the placement repair timed with the platform's values,
+and the same database of run signoff-8 gives +110.0 ps with the table against
+the +121.8 ps that the repair saw. The tree's row sets the clock wires as the tree stage's
+pre-hook does. The global-route row is the final database of that stage, after
+its hold repair and incremental routing, so it can differ by a few tenths of
+a picosecond from the last line of the stage's setup repair.
+
+The sign-off row is the worst of the figures ``setup_slack_MODE_SS_ns`` in
+``build/signoff/NAME/report.json``. The report must name the checksum of the
+final database among its inputs, so that a report of an earlier run is not
+taken. In ``make signoff`` the check therefore runs after the sign-off
+command. The three sessions run ``CHECK_THREADS`` at a time with one thread
+each. Two at a time, they took 54 s on the databases of run signoff-8.
+
+The margins stand once, in ``STAGE_MARGINS`` of the ``Makefile``, and the
+check stops when they do not name all four stages. A row fails when its
+figure is below its margin, and also when the figure cannot be obtained: a
+missing database, SDC or report, a tree database without clock buffers, a
+global-route database without global routes, a design with no constrained
+setup endpoint, an openroad error or a session over 900 s, a report of
+another database, and a report without a number for the SS setup slack. The
+table, with each stage's worst endpoint and parasitics, is printed and
+written to ``build/own/stage_margins.txt``, and ``build/stage_margins``
+keeps the session logs. Hold is not judged here, and only the SS corner is
+timed before sign-off. Whether a path that meets the global-route margin
+fails after extraction is judged by the layer RC check.
+
+``tests/stage_margins/run.sh PLACED_ODB CTS_ODB GRT_ODB RESULTS_DIR FINAL_ODB
+PLATFORM_DIR`` writes stand-in sign-off reports that name the checksum of the
+final database, or another one, and runs the check on these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - case
+     - input
+     - expected
+   * - ``good``
+     - the run's databases, every margin at -1000 ps
+     - pass, with four figures
+   * - ``slow_register``
+     - the placed database with the register at its worst endpoint moved
+       to the far corner of the die (``tests/stage_margins/slow_register.tcl``)
+     - the placement row fails against 120 ps
+   * - ``high_margin``
+     - a global-route margin of 1000 ps through the margins setting
+     - the global-route row fails
+   * - ``wrong_stage``
+     - the placed database as the tree's and the tree's as the global
+       route's
+     - no clock tree, no global route
+   * - ``missing_databases``
+     - no database
+     - each stage row fails
+   * - ``other_database``, ``no_slow_corner``, ``text_figure``,
+       ``no_report``
+     - a report of another database, one without an SS figure, one with a
+       figure in quotes, and none
+     - the sign-off row fails
+   * - ``partial_margins``
+     - margins without the sign-off stage
+     - the check stops

@@ -10,7 +10,7 @@ export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/platform/asap7
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
-# layer RC before routing, fitted to the extraction of route-2 by scripts/rc_table.py (make layer-rc)
+# layer RC before routing, fitted to the extraction of route-2 (runs/place-7.rst gives why the fit to signoff-8 waits)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # floorplan
@@ -38,6 +38,7 @@ export PLACE_SETUP_MARGIN = 120
 # share for the repairs of later stages.
 export SLVT_CONE_SLACK = 170
 export SLVT_CONE_RESERVE = 5
+export SLVT_CONE_REGISTERS =
 # Placement's repair buffered nets of up to 95 loads to the 320 ps slew limit on estimated wires, and 161 pins
 # ended up to 83 ps over it once routed (run signoff-1), so design repair keeps a margin.
 export SLEW_MARGIN = 30
@@ -57,20 +58,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # so the tree nets take no rule; the trunk keeps its own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 # Node clusters of at most 40 registers within 60 um. Taps of at most 16 nodes within 50 um made 37 taps under
-# 13 branch buffers, and the split's net across the block took 150 ps (runs/cts-5.rst), so the split drives four
-# branch buffers: the loop's taps, the band's, and the rest in strips. Taps of up to 32 nodes gave their nodes
-# 60 to 90 ps of input slew, so taps take up to 16 nodes within 70 um (runs/cts-6.rst).
+# 13 branch buffers, and the split's net across the block took 150 ps (runs/cts-5.rst). Taps of up to 32 nodes
+# gave their nodes 60 to 90 ps of input slew (runs/cts-6.rst). Branches in strips from south to north ran up to
+# 219 um, and one split buffer over six compact branches drove 285 um, so six branches (the loop's taps, the
+# band's, and four compact groups of the rest) hang on two split buffers, and taps take up to 12 nodes within
+# 70 um (runs/cts-7.rst).
 export CLOCK_GATE_MAX_SINKS = 40
 export CLOCK_GATE_MAX_SPAN = 60
 # BUFx24 has the input capacitance of BUFx16f (2.27 fF at SS) and twice its drive, so the split and branch
 # nets, up to 130 um long, load their drivers no more.
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TAP_NODES = 16
+export CLOCK_TAP_NODES = 12
 export CLOCK_TAP_SPAN = 70
 export CLOCK_NODE_SPREAD = 30
 export CLOCK_NODE_MOVE = 10
-export CLOCK_BRANCHES = 4
+export CLOCK_BRANCHES = 6
+export CLOCK_SPLITS = 2
 export CLOCK_GROUP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_NODE_TOLERANCE = 20
@@ -85,6 +89,12 @@ export MACRO_CLOCK_TRIMS = 4
 export MACRO_CLOCK_PASSES = 4
 export HOLD_SLACK_MARGIN = 20
 export PORT_HOLD_MARGIN = 30
+# The block sets CLOCK_PORT. With no band macros the trunk's taps cover the whole core as one region, and with no
+# loop registers no branch buffer is kept for them.
+export CLOCK_PORTS = $(CLOCK_PORT)
+export PORT_HOLD_EXCLUDE = $(CLOCK_PORTS)
+export CLOCK_BAND_MACROS =
+export CLOCK_LOOP_REGISTERS =
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -31,21 +31,28 @@ utl::info FLW 765 "$reconnected cloned clock gates given their original's clock 
 # Where the tree builder's first buffer below a node stands away from it, the node, a clock gate or a group
 # buffer, drives that wire (a gate clone 23 um away took 70 ps, against 35 beside its buffer). Such a node moves
 # beside the buffer, so that the tap's buffer drives the longer wire instead.
+proc node_output {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm GCLK]
+    }
+    if {[string match clock_group_* [$inst getName]]} {
+        return [$inst findITerm Y]
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm GCLK]
-    } elseif {[string match clock_group_* [$inst getName]]} {
-        set output [$inst findITerm Y]
-    } else {
+    set output [node_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [input_loads [$output getNet]]
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         continue
     }
@@ -72,20 +79,13 @@ if {$gate_master eq "NULL" || $group_master eq "NULL"} {
 }
 set flattened 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set output [$inst findITerm GCLK]
-        set master $gate_master
-    } elseif {[string match clock_group_* [$inst getName]]} {
-        set output [$inst findITerm Y]
-        set master $group_master
-    } else {
+    set output [node_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
+    set master [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_master : $group_master}]
     set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set loads [input_loads $net]
     if {[llength $loads] != 1} {
         continue
     }
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set leaf_net [[$first findITerm Y] getNet]
-    set leaves [lmap iterm [$leaf_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set leaves [input_loads $leaf_net]
     set all_buffers [expr {[llength $leaves] > 0 && [llength $leaves] <= $::env(CLOCK_NODE_LEAVES)}]
     foreach iterm $leaves {
         if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -399,9 +399,10 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 # setup first, with the delay cells still barred
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 
-# Hold from the input ports is judged against the register nearest the mean clock arrival, and in run signoff-1
-# those paths lost up to 43 ps between placement parasitics and extraction, where the rest kept their margin. For
-# the repair, the ports' earliest arrival is taken PORT_HOLD_MARGIN earlier; the constraints are read again after.
+# Hold from the input ports is judged against the register nearest the mean clock arrival. In run signoff-8 the
+# port endpoints that this repair left within 20 ps of its target lost up to 31.8 ps of hold at BC by the final
+# extraction, 11.8 ps more than HOLD_SLACK_MARGIN covers, and the least of them kept 24.4 ps (runs/tree-loss-2.rst).
+# For the repair, the ports' earliest arrival is taken PORT_HOLD_MARGIN earlier; the constraints are read again after.
 set held_inputs {}
 foreach port [all_inputs] {
     set name [get_name $port]
@@ -417,9 +418,12 @@ foreach port [all_inputs] {
 }
 set_input_delay {*}[at_mean_arrival $::env(CLOCK_PORT)] -min -$::env(PORT_HOLD_MARGIN) $held_inputs
 
-# hold, with the delay cells freed for this repair only
+# Hold, with the delay cells freed for this repair only. A hold cell may not take its loads' setup slack below the
+# stage's margin. Without that bound the repair put one cell of about 105 ps at SS on each ready input's net, ahead
+# of its input buffer, for a short path into the popped register, and every long path from the port lost it
+# (runs/tree-loss-2.rst).
 unset_dont_use $::env(HOLD_FIX_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SDC_FILE)
 

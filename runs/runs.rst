@@ -382,7 +382,6 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`rcfit-2`
-     - :doc:`scoreboard-2`
    * - signoff-6 (067bd7f)
      - ``make signoff`` from a clean checkout with the clock change of cts-6
        and the intake of release 1.0 (SIGNOFF FAIL on slew; goal open)
@@ -417,3 +416,59 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,106 (sign-off)
      - :doc:`signoff-8`
+   * - rcfit-3 (signoff-8's databases)
+     - layer table fitted again to signoff-8, and the check changed to the
+       global-route stage's own estimate, offline
+     - +44.5 estimated with the new table (+35.1 with route-2's) against
+       +33.4 extracted
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`rcfit-3`
+   * - trunk-1 (de7b596 flow)
+     - tree stage on signoff-8's placement without a band
+       (``CLOCK_BAND_MACROS`` empty), 2 threads, and the pre-tree hook
+       with the band before and after the change (same database)
+     - +32.5 before the tree's repair, +28.1 after it
+     - 0.0 after the tree's repair
+     - +9.4 after the tree (6,904 hold cells)
+     - not run
+     - not run
+     - not measured
+     - :doc:`trunk-1`
+   * - tree-loss-2
+     - trace of the tree stage's 100 worst endpoints on signoff-8's
+       databases; tree stage and global route with the tree's hold repair
+       held to the 70 ps setup margin, on signoff-8's placement
+     - +42.2 after the tree before the fix, +82.4 with it; +35.1 and +33.1
+       at global route
+     - 0 after the tree
+     - +13.5 after the tree (FF estimate) before and after; 6,502 and 6,511
+       hold cells
+     - none at global route
+     - not run
+     - as signoff-8
+     - :doc:`tree-loss-2`
+   * - cts-7
+     - branch groups, split buffers and tap size on signoff-8's placement,
+       trees to balancing only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`cts-7`
+   * - place-7 (335dc31 and one change each)
+     - placement steps from the floorplan with the layer table of signoff-8;
+       the full run of 335dc31 stopped in the tree stage
+     - +7.3 after placement (335dc31), +123.0 with route-2's table, +120.6
+       with the RTL of release 1.1
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-7`
