@@ -332,8 +332,9 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - :doc:`scoreboard-2`
    * - scoreboard-3
      - bench scoreboard with the timer scan's deadline rule, bounds from
-       taken outputs, and a directed timer case in ``test=hazard``, judged
-       on the RTL of 9fe80ab and on mutant 15 (bench only)
+       taken outputs, a directed timer case in ``test=hazard`` and an
+       expansion that merges in place, judged on the RTL of 9fe80ab and of
+       232a81e, on mutant 15 and by the sign-off's bench checks (bench only)
      - not timed
      - not timed
      - not timed

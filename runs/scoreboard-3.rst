@@ -11,7 +11,10 @@ release 1.1. The scoreboard dropped an older deadline for an arming more than
 32 cycles after the newer one, which *Timer scan* does not allow. And mutant
 15 (``match_third`` of the timer requester's ``bank_hazard`` stuck at 0) was
 caught only by some random seeds. This run changes tb/ alone. The RTL is that
-of 9fe80ab, the same as 4de2577.
+of 9fe80ab, the same as 4de2577. The scheme made the random runs of the bench
+list too slow for the bench's time budget, and a second change, described
+under *Cost of an expansion*, removes that cost. It was judged on the RTL of
+9fe80ab and again on that of main at 232a81e.
 
 Cause
 =====
@@ -197,20 +200,141 @@ to 60, and each failed in a way that the final one fixes:
   seeds 7, 10, 11 and 59 to the world limit. The per-stream bounds and the
   merge with the weaker bound replace both.
 
+Cost of an expansion
+====================
+
+With the scheme above, seed 7 of the bench list took 34.0 s and 9.3 GB, and
+the list took 60.4 s against the 40 s that ``design.json`` gives the bench.
+Seed 7 was run again with counters in the scoreboard. Of its 855,657 worlds
+made, 538,455 came from one expansion, of QP 321 at cycle 7811, which began
+with 100 worlds and ended with 48,271. In that expansion 406,507 successors
+weakened the world of their shape. The merge copied the world, and the copy
+was branched at once on all its steps. Its successors weakened worlds that
+had already been branched, and those were branched again, so a world was
+branched once for every weaker twin that reached it. Every replaced copy
+stayed in the set until the expansion ended, which gave the 9.3 GB. An
+output whose taking merged two worlds also branched every world of the QP
+again from the start, 229 times in seed 7.
+
+The expansion now merges in place and branches late:
+
+* A successor of a shape already held is merged into the world held, and is
+  dropped.
+* A world is branched when it leaves the work list, which is taken in order.
+  The worlds after n steps are therefore merged before any of them is
+  branched. A world that a merge weakens after its branching goes back on the
+  list and is branched on all its steps again.
+* Each world keeps the cycle up to which its steps are in the set, in place of
+  one cycle for the QP. An output whose taking merges two worlds then
+  branches only the merged world again.
+* Holding back worlds on an empty port no longer regroups them. It changes no
+  shape, so no two worlds can merge, and only the wake cycle is recomputed.
+
+The worlds that an expansion ends with should be the same as before, because
+a merge takes the weaker bound of each and the successors of a weaker world
+are weaker, so the order of the merges does not matter. No trace was run
+through both scoreboards to show it. In seed 7 the counters gave 187,017
+worlds made (855,657 before), 17,627 weakening merges (496,651) and 140
+worlds branched again after an output. Seed 6 no longer reaches the world
+limit. The random test steers by the world count, so the runs with the new
+scoreboard are not the same runs as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - before (cd2bf57, RTL of 9fe80ab)
+     - after (RTL of 9fe80ab)
+     - after (RTL of main at 232a81e)
+   * - bench list, 12 runs
+     - 12 pass, 60.4 s
+     - 12 pass, 18.9 s
+     - 12 pass, 20.9 s
+   * - seed 7 of the list
+     - 34.0 s, 9.3 GB, 48,271 orders
+     - 5.0 s, 222 MB, 12,880 orders
+     - 5.2 s, 222 MB, 12,880 orders
+   * - longest run of the list
+     - 34.0 s (seed 7)
+     - 5.0 s (seed 7)
+     - 5.2 s (seed 7)
+   * - ``test=random`` seeds 1 to 60
+     - 59 pass, seed 6 at the world limit
+     - 60 pass
+     - 60 pass
+   * - seeds 1 to 60, all runs
+     - 738.9 s
+     - 268.8 s
+     - 264.5 s
+   * - longest of seeds 1 to 60
+     - not recorded
+     - 6.9 s, 655 MB (seed 55)
+     - 6.4 s (seed 18), 655 MB (seed 55)
+   * - most orders of one QP, seeds 1 to 60
+     - 65,536 and over (seed 6)
+     - 30,167 (seed 35)
+     - 30,167 (seed 35)
+   * - seed 6
+     - world limit at cycle 5092
+     - passes, 3.8 s, 2,486 orders
+     - passes, 4.2 s, 2,486 orders
+   * - seed 24
+     - passes, 11.2 s, 502 MB
+     - passes, 4.1 s, 1,980 orders
+     - passes, 3.7 s, 1,980 orders
+
+Times are wall-clock seconds of one run, three runs at a time, beside a full
+run of the flow and other work on the machine, and vary from run to run. The
+middle column is of 7d7ed4e, built with the counters still in. The last
+column is of a8c00dd, the merge of main at 232a81e (``event_intake`` with the
+port readies masked by the core reset) into this branch. Memory is the peak
+resident size.
+
+Mutant 15 was planted again in a copy of a8c00dd as described above, and
+the list and ``test=hazard`` with seeds 2 to 10 were run. Every
+``test=hazard`` run fails at the same lines as before, and the other 11 runs
+of the list pass:
+
+::
+
+   BENCH FAIL: cycle 12261 qp 803: seen rtx{qp 803 wr 298 psn 5012 offset 0 length-1 0}, ...
+   BENCH FAIL: 14912744 ns: directed case: seen cpl{qp 803 wr 299 retired 2 status 0 top 0},
+      expected cpl{qp 803 wr 299 retired 1 status 0 top 0}
+
+Sign-off bench checks
+=====================
+
+``signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants
+-j 2`` was run on a clone of a8c00dd. The lock check found no lock folder
+beside that clone and was run again with one, alone:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  coverage     3 of 3 items passed, 257 s
+   PASS  bench        16 of 16 items passed, 258 s
+   PASS  mutants      2 of 2 items passed, 521 s
+   figures: bench_event_rate_permille=1000 bench_bank_run_rate_permille=502 bench_send_to_grant_cycles=5 bench_ack_to_rtx_cycles=8
+
+The sign-off's own runs of the list took 18.9 s together, the longest 4.8 s
+with 224 MB allocated (seed 7). Of its mutants, 29 of the 30 drawn over all
+modules and 18 of the 20 in control logic were caught, against bars of 26
+and 14. Three more were proved equivalent and replaced. The survivors are 11 (``propagate_in[0]`` of the end compare's prefix scan stuck
+at 0), 104 and 105 (the timer scan's memory write enable and
+``write_pending`` stuck at 1).
+
 Misses and what is not checked
 ==============================
 
-* Seed 6 stops at the world limit and gives no verdict.
-* The cost of the random runs grew: seed 7 of the bench list takes 34.0 s and
-  9.3 GB, and the list takes 60.4 s against the 40 s that the bench is given
-  in ``design.json``. The cause was not traced. The merge re-expands a QP
-  whenever a bound is weakened, which is the first suspect.
 * The merge with the weaker bound, and a separate deadline for armings that
   the scan may have joined, accept a little more than the specification
   allows in timing. Outputs and their order are held exactly.
 * There is still no latest cycle for a timer event, so a late or missing
   timeout is caught only by ``test=timer``.
 * The replay of seed 24 used the ports of one QP and no empty-port calls.
-* The mutant was planted by hand. The sign-off's mutants, coverage and gate
-  runs were not run on the new bench. No bench document exists in doc/, so
-  none was updated.
+* Mutant 15 was planted by hand. The sign-off's gate-level runs were not run
+  on the new bench. No bench document exists in doc/, so none was updated.
+* The three surviving mutants of the sign-off's draw have no better test yet.
+* Seeds 3, 18, 35 and 60 take 6.1 to 6.4 s. None of them is in the bench
+  list.
