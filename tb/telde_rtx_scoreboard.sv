@@ -7,7 +7,8 @@ package telde_rtx_scoreboard_pkg;
   localparam int REORDER_CYCLES = 3;
   localparam int WORLD_LIMIT = 65536;
   localparam int HOLD_CYCLES = 16;
-  localparam int ARM_JOIN_CYCLES = 32;
+  // an arm bit is set no later than this many cycles before an output of its step is taken
+  localparam int ARM_MARGIN_CYCLES = 2;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint LONG_AGO = -64'sd1;
 
@@ -16,6 +17,23 @@ package telde_rtx_scoreboard_pkg;
     logic [127:0] word;
     logic [31:0] cycle;
   } input_event_t;
+
+  // An arming whose deadline may still fire, with the outputs still owed on each stream that were formed before it.
+  // Its step was processed before armed_by, known once the output of each stream at index from, which is of that
+  // step or a later one, or an output after it has been taken.
+  typedef struct {
+    longint cycle;
+    int owed[3];
+    int from[3];
+    longint armed_by;
+  } deadline_t;
+
+  // an owed output, with the same bound on the step that formed it
+  typedef struct {
+    int stream;
+    int from[3];
+    longint processed_by;
+  } formed_t;
 
   // one processing order of a QP's events that the outputs seen so far allow
   class qp_world;
@@ -28,22 +46,20 @@ package telde_rtx_scoreboard_pkg;
     logic [25:0] grants[$];
     logic [31:0] completions[$];
     logic [63:0] retransmits[$];
+    formed_t formed[$];
     int timeouts;
 
-    // Lower bounds of the cycles in which the latest step and the two armings whose deadlines may still fire were
-    // processed. A world takes each step in the first cycle that allows it, which is never after the engine
-    // processed it.
+    // Lower bounds of the cycles in which the latest step and the armings whose deadlines may still fire were
+    // processed, oldest arming first. A world takes each step in the first cycle that allows it, which is never
+    // after the engine processed it.
     longint processed;
-    longint armed_older;
-    longint armed_newer;
-    // outputs still owed on each stream that were formed no later than each arming
-    int owed_at_older[3];
-    int owed_at_newer[3];
+    deadline_t deadlines[$];
 
-    // set membership
+    // Set membership. Every step possible up to cycle since is in the set, and a world waiting in the work
+    // list of an expansion is queued.
     string shape;
-    qp_world sibling;
-    bit dropped;
+    longint since;
+    bit queued;
 
     function qp_world copy();
       qp_world twin;
@@ -55,30 +71,78 @@ package telde_rtx_scoreboard_pkg;
       twin.grants = grants;
       twin.completions = completions;
       twin.retransmits = retransmits;
+      twin.formed = formed;
       twin.timeouts = timeouts;
       twin.processed = processed;
-      twin.armed_older = armed_older;
-      twin.armed_newer = armed_newer;
-      twin.owed_at_older = owed_at_older;
-      twin.owed_at_newer = owed_at_newer;
+      twin.deadlines = deadlines;
       return twin;
     endfunction
 
     // Every world of a QP holds the same inputs, so the count left on each source names the ones not yet processed.
+    // The cycles are left out, because the ports do not show them.
     function void describe();
-      shape = $sformatf("%h|%0d|%0d|%0d|%0d.%0d.%0d|%0d.%0d.%0d|", qp_context, timeouts, sends.size(), acks.size(),
-                        owed_at_older[0], owed_at_older[1], owed_at_older[2], owed_at_newer[0], owed_at_newer[1],
-                        owed_at_newer[2]);
+      shape = $sformatf("%h|%0d|%0d|%0d|%0d|", qp_context, timeouts, sends.size(), acks.size(), deadlines.size());
       foreach (pending[i]) shape = {shape, $sformatf("p%h", pending[i])};
       foreach (grants[i]) shape = {shape, $sformatf("g%h", grants[i])};
       foreach (completions[i]) shape = {shape, $sformatf("c%h", completions[i])};
       foreach (retransmits[i]) shape = {shape, $sformatf("r%h", retransmits[i])};
     endfunction
 
-    // Only lower bounds depend on the cycles, so a world of the same shape with none of them later allows
-    // everything that this one allows.
-    function bit covers(qp_world other);
-      return processed <= other.processed && armed_older <= other.armed_older && armed_newer <= other.armed_newer;
+
+    // Worlds of one shape differ only in their bounds, so this world takes the weaker bound of each and then
+    // allows everything that either allowed. Returns 1 when a bound of this world was weakened.
+    function bit merge(qp_world other);
+      bit weakened;
+      weakened = 0;
+      for (int stream = 0; stream < 3; stream++) begin
+        int j;
+        j = 0;
+        foreach (formed[i])
+          if (formed[i].stream == stream) begin
+            formed_t mine;
+            formed_t theirs;
+            while (other.formed[j].stream != stream) j++;
+            mine = formed[i];
+            theirs = other.formed[j];
+            if (theirs.processed_by > mine.processed_by) begin
+              mine.processed_by = theirs.processed_by;
+              weakened = 1;
+            end
+            for (int bounding = 0; bounding < 3; bounding++)
+              if (theirs.from[bounding] > mine.from[bounding]) begin
+                mine.from[bounding] = theirs.from[bounding];
+                weakened = 1;
+              end
+            formed[i] = mine;
+            j++;
+          end
+      end
+      foreach (deadlines[i]) begin
+        deadline_t mine;
+        deadline_t theirs;
+        mine = deadlines[i];
+        theirs = other.deadlines[i];
+        if (theirs.cycle < mine.cycle) begin
+          mine.cycle = theirs.cycle;
+          weakened = 1;
+        end
+        if (theirs.armed_by > mine.armed_by) begin
+          mine.armed_by = theirs.armed_by;
+          weakened = 1;
+        end
+        for (int stream = 0; stream < 3; stream++) begin
+          if (theirs.owed[stream] < mine.owed[stream]) begin
+            mine.owed[stream] = theirs.owed[stream];
+            weakened = 1;
+          end
+          if (theirs.from[stream] > mine.from[stream]) begin
+            mine.from[stream] = theirs.from[stream];
+            weakened = 1;
+          end
+        end
+        deadlines[i] = mine;
+      end
+      return weakened;
     endfunction
 
     function bit settled();
@@ -105,18 +169,19 @@ package telde_rtx_scoreboard_pkg;
       return acks.size() != 0 && (sends.size() == 0 || longint'(sends[0].cycle) + REORDER_CYCLES >= longint'(acks[0].cycle));
     endfunction
 
-    // An arming sets the arm bit, which the scan turns into the deadline at its next visit of the row. An arming
-    // within ARM_JOIN_CYCLES of the newer one joins its arm bit, and the older deadline stays. A later arming
-    // drops the older deadline, as if the scan had seen the newer arming by then, because keeping it for a whole
-    // sweep multiplies the worlds past the limit.
-    function void arm();
-      if ((armed_older == NEVER || processed - armed_newer > ARM_JOIN_CYCLES) && armed_newer != NEVER &&
-          armed_newer != processed) begin
-        armed_older = armed_newer;
-        owed_at_older = owed_at_newer;
-      end
-      armed_newer = processed;
-      owed_at_newer = '{grants.size(), completions.size(), retransmits.size()};
+    // An arming sets the arm bit, and the scan's next visit of the row turns it into a deadline that replaces the
+    // one before. The visits are not seen, so every deadline stays live until a timer event is processed. Two
+    // armings in one cycle share their arm bit.
+    function void arm(int from[3]);
+      if (deadlines.size() != 0 && deadlines[$].cycle == processed) return;
+      deadlines.push_back('{cycle: processed, owed: '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())},
+                            from: from, armed_by: NEVER});
+    endfunction
+
+    // the first output owed on a stream was formed by a step processed before bound
+    function bit overdue(int stream, longint bound);
+      foreach (formed[i]) if (formed[i].stream == stream) return formed[i].processed_by <= bound;
+      return 0;
     endfunction
 
     // A port that has shown nothing for a while owes nothing formed before bound, so the step that formed the
@@ -125,27 +190,32 @@ package telde_rtx_scoreboard_pkg;
       bit moved;
       if (!waiting(stream)) return 0;
       moved = 0;
-      if (processed < bound) begin
-        processed = bound;
-        moved = 1;
-      end
-      if (armed_older != NEVER && owed_at_older[stream] != 0 && armed_older < bound) begin
-        armed_older = bound;
-        moved = 1;
-      end
-      if (armed_newer != NEVER && owed_at_newer[stream] != 0 && armed_newer < bound) begin
-        armed_newer = bound;
-        moved = 1;
-      end
+      if (processed < bound) processed = bound;
+      foreach (deadlines[i])
+        if (deadlines[i].owed[stream] != 0 && deadlines[i].cycle < bound) begin
+          deadlines[i].cycle = bound;
+          moved = 1;
+        end
       return moved;
     endfunction
 
     function void record(event_result_t result);
-      if (result.grant_valid) grants.push_back({result.grant[1:0], result.grant[51:28]});
-      if (result.cpl_valid) completions.push_back(result.cpl);
-      if (result.rtx_valid) retransmits.push_back(result.rtx);
+      int from[3];
+      from = '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())};
+      if (result.grant_valid) begin
+        grants.push_back({result.grant[1:0], result.grant[51:28]});
+        formed.push_back('{stream: 0, from: from, processed_by: NEVER});
+      end
+      if (result.cpl_valid) begin
+        completions.push_back(result.cpl);
+        formed.push_back('{stream: 1, from: from, processed_by: NEVER});
+      end
+      if (result.rtx_valid) begin
+        retransmits.push_back(result.rtx);
+        formed.push_back('{stream: 2, from: from, processed_by: NEVER});
+      end
       if (result.continuation.valid) pending.push_back(result.continuation);
-      if (result.armed) arm();
+      if (result.armed) arm(from);
       if (result.timeout) timeouts++;
       drop_stale_fatal();
     endfunction
@@ -176,18 +246,22 @@ package telde_rtx_scoreboard_pkg;
       record(result);
     endfunction
 
-    // The newer deadline fires only once the scan has replaced the older one with it.
-    function void apply_timer_event(bit newer, logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
+    // The oldest deadline fires. It expired at a visit that found no later arm bit, so every later arming came
+    // after that visit, which is at least the timeout after its own arming. Only the oldest needs a world: a later
+    // one firing drops the deadlines before it and leaves later bounds on the rest, so its world allows less.
+    function void apply_timer_event(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
       event_result_t result;
+      deadline_t fired;
       processed = cycle;
-      armed_older = NEVER;
-      owed_at_older = '{0, 0, 0};
-      if (newer) begin
-        armed_newer = NEVER;
-        owed_at_newer = '{0, 0, 0};
-      end
+      fired = deadlines.pop_front();
+      foreach (deadlines[i]) if (deadlines[i].cycle < fired.cycle + timer_lower_cycles)
+        deadlines[i].cycle = fired.cycle + timer_lower_cycles;
       apply_timer(qp_context, qp, retry_limit, result);
       record(result);
+    endfunction
+
+    function longint due_next();
+      return deadlines.size() == 0 ? NEVER : due(deadlines[0].cycle);
     endfunction
 
     // Each step that may come next, as a new world. Steps that were possible by cycle since are left out, because
@@ -209,14 +283,9 @@ package telde_rtx_scoreboard_pkg;
         next.apply_pending(qp, cycle);
         out.push_back(next);
       end
-      if (due(armed_older) <= cycle && due(armed_older) > since) begin
+      if (due_next() <= cycle && due_next() > since) begin
         next = copy();
-        next.apply_timer_event(0, qp, retry_limit, cycle);
-        out.push_back(next);
-      end
-      if (due(armed_newer) <= cycle && due(armed_newer) > since) begin
-        next = copy();
-        next.apply_timer_event(1, qp, retry_limit, cycle);
+        next.apply_timer_event(qp, retry_limit, cycle);
         out.push_back(next);
       end
     endfunction
@@ -228,8 +297,7 @@ package telde_rtx_scoreboard_pkg;
       if (sends.size() != 0 && longint'(sends[0].cycle) >= cycle) soonest = longint'(sends[0].cycle) + 1;
       if (acks.size() != 0 && longint'(acks[0].cycle) >= cycle && longint'(acks[0].cycle) + 1 < soonest)
         soonest = longint'(acks[0].cycle) + 1;
-      if (due(armed_older) > cycle && due(armed_older) < soonest) soonest = due(armed_older);
-      if (due(armed_newer) > cycle && due(armed_newer) < soonest) soonest = due(armed_newer);
+      if (due_next() > cycle && due_next() < soonest) soonest = due_next();
       return soonest;
     endfunction
 
@@ -251,53 +319,76 @@ package telde_rtx_scoreboard_pkg;
       endcase
     endfunction
 
-    function bit take(int stream, logic [63:0] value);
+    // Steps are processed in order, so an output taken at cycle tells that every step up to its own was processed
+    // before cycle.
+    function bit take(int stream, logic [63:0] value, longint cycle);
       if (!owes_first(stream, value)) return 0;
       case (stream)
         0: void'(grants.pop_front());
         1: void'(completions.pop_front());
         default: void'(retransmits.pop_front());
       endcase
-      if (owed_at_older[stream] != 0) owed_at_older[stream]--;
-      if (owed_at_newer[stream] != 0) owed_at_newer[stream]--;
+      foreach (formed[i])
+        if (formed[i].stream == stream) begin
+          formed.delete(i);
+          break;
+        end
+      foreach (formed[i]) begin
+        formed_t owed;
+        owed = formed[i];
+        if (owed.from[stream] == 0 && owed.processed_by > cycle) owed.processed_by = cycle;
+        if (owed.from[stream] != 0) owed.from[stream]--;
+        formed[i] = owed;
+      end
+      foreach (deadlines[i]) begin
+        deadline_t armed;
+        armed = deadlines[i];
+        if (armed.owed[stream] != 0) armed.owed[stream]--;
+        if (armed.from[stream] == 0 && armed.armed_by > cycle) armed.armed_by = cycle;
+        if (armed.from[stream] != 0) armed.from[stream]--;
+        deadlines[i] = armed;
+      end
+      drop_replaced();
       return 1;
+    endfunction
+
+    // A deadline expires at a visit no earlier than the timeout after its arming, and only while the next arm bit
+    // is not yet set. Once the next arming is known to come before that, the deadline was replaced unfired.
+    function void drop_replaced();
+      for (int i = deadlines.size() - 2; i >= 0; i--)
+        if (deadlines[i + 1].armed_by + ARM_MARGIN_CYCLES <= deadlines[i].cycle + timer_lower_cycles) deadlines.delete(i);
     endfunction
   endclass
 
-  // The worlds of one QP, each shape kept once unless its cycles differ and neither covers the other.
+  // The worlds of one QP, one for each shape.
   class world_set;
     qp_world items[$];
     qp_world first[string];
-    int live;
+    bit weakened;
 
-    function bit add(qp_world world);
+    // Returns the world that stands for the shape, which is the world itself when the shape is new. Otherwise
+    // the world held takes the weaker bounds, and when that weakens it, its steps are taken again in full.
+    function qp_world add(qp_world world, output bit changed);
+      qp_world held;
       if (first.exists(world.shape)) begin
-        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
-          if (!other.dropped && other.covers(world)) return 0;
-        for (qp_world other = first[world.shape]; other != null; other = other.sibling)
-          if (!other.dropped && world.covers(other)) begin
-            other.dropped = 1;
-            live--;
-          end
-        world.sibling = first[world.shape];
-      end else world.sibling = null;
-      world.dropped = 0;
+        held = first[world.shape];
+        changed = held.merge(world);
+        if (changed) begin
+          held.since = LONG_AGO;
+          weakened = 1;
+        end
+        return held;
+      end
       first[world.shape] = world;
       items.push_back(world);
-      live++;
-      return 1;
-    endfunction
-
-    function void collect(ref qp_world out[$]);
-      out.delete();
-      foreach (items[i]) if (!items[i].dropped) out.push_back(items[i]);
+      changed = 1;
+      return world;
     endfunction
   endclass
 
   class telde_rtx_scoreboard;
     qp_world worlds[QP_COUNT][$];
-    // the set of each QP holds every step possible up to cycle expanded, and nothing new is possible before wake
-    longint expanded[QP_COUNT];
+    // nothing new is possible before wake
     longint wake[QP_COUNT];
     // a QP is no longer checked after its first mismatch, so one fault is reported once
     bit abandoned[QP_COUNT];
@@ -333,14 +424,10 @@ package telde_rtx_scoreboard_pkg;
         fresh.qp_context = '0;
         fresh.timeouts = 0;
         fresh.processed = 0;
-        fresh.armed_older = NEVER;
-        fresh.armed_newer = NEVER;
-        fresh.owed_at_older = '{0, 0, 0};
-        fresh.owed_at_newer = '{0, 0, 0};
+        fresh.since = LONG_AGO;
         fresh.describe();
         worlds[qp].delete();
         worlds[qp].push_back(fresh);
-        expanded[qp] = LONG_AGO;
         wake[qp] = NEVER;
         abandoned[qp] = 0;
         ack_cycles[qp].delete();
@@ -369,7 +456,7 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     function void again(logic [9:0] qp);
-      expanded[qp] = LONG_AGO;
+      foreach (worlds[qp][i]) worlds[qp][i].since = LONG_AGO;
       wake[qp] = 0;
     endfunction
 
@@ -418,29 +505,49 @@ package telde_rtx_scoreboard_pkg;
       ack_events++;
     endfunction
 
-    // Branch every world of a QP on each step that has become possible, and every new world on all its steps,
-    // until nothing new appears.
+    // Branch every world of a QP on each step that has become possible, and every new or weakened world on all
+    // its steps, until nothing new appears. The work list is taken in order, so the worlds after n steps are
+    // merged before any of them is branched, and a world is seldom branched twice.
     function void expand(logic [9:0] qp, longint cycle);
       world_set set;
       qp_world work[$];
+      qp_world next[$];
       set = new;
-      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
-      foreach (worlds[qp][i]) worlds[qp][i].successors(qp, retry_limit, cycle, expanded[qp], work);
+      foreach (worlds[qp][i]) begin
+        qp_world held;
+        bit changed;
+        held = set.add(worlds[qp][i], changed);
+        if (!held.queued) begin
+          held.queued = 1;
+          work.push_back(held);
+        end
+      end
       while (work.size() != 0) begin
         qp_world world;
         world = work.pop_front();
-        world.describe();
-        if (!set.add(world)) continue;
-        if (set.live > WORLD_LIMIT) begin
-          report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
-          abandoned[qp] = 1;
-          return;
+        world.queued = 0;
+        next.delete();
+        world.successors(qp, retry_limit, cycle, world.since, next);
+        world.since = cycle;
+        foreach (next[i]) begin
+          qp_world held;
+          bit changed;
+          next[i].describe();
+          next[i].since = LONG_AGO;
+          next[i].queued = 0;
+          held = set.add(next[i], changed);
+          if (!changed || held.queued) continue;
+          if (set.items.size() > WORLD_LIMIT) begin
+            report($sformatf("cycle %0d qp %0d: more than %0d possible processing orders", cycle, qp, WORLD_LIMIT));
+            abandoned[qp] = 1;
+            return;
+          end
+          held.queued = 1;
+          work.push_back(held);
         end
-        world.successors(qp, retry_limit, cycle, LONG_AGO, work);
       end
-      set.collect(worlds[qp]);
+      worlds[qp] = set.items;
       if (worlds[qp].size() > peak_worlds) peak_worlds = worlds[qp].size();
-      expanded[qp] = cycle;
       settle_wake(qp, cycle);
     endfunction
 
@@ -474,11 +581,13 @@ package telde_rtx_scoreboard_pkg;
       if (abandoned[qp]) return;
       set = new;
       foreach (worlds[qp][i])
-        if (worlds[qp][i].take(stream, value)) begin
+        if (worlds[qp][i].take(stream, value, cycle)) begin
+          bit changed;
           worlds[qp][i].describe();
-          void'(set.add(worlds[qp][i]));
+          void'(set.add(worlds[qp][i], changed));
         end
-      if (set.live == 0) begin
+      if (set.weakened) wake[qp] = 0;
+      if (set.items.size() == 0) begin
         string text;
         qp_world world;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
@@ -489,7 +598,7 @@ package telde_rtx_scoreboard_pkg;
         abandoned[qp] = 1;
         return;
       end
-      set.collect(worlds[qp]);
+      worlds[qp] = set.items;
       if (learn(qp)) keep_ack_order(cycle);
     endfunction
 
@@ -592,23 +701,33 @@ package telde_rtx_scoreboard_pkg;
     endfunction
 
     // An output leaves its port at most HOLD_CYCLES after its event issues when the port has been empty, because
-    // no stage after issue stalls and the output queues are passed while empty.
+    // no stage after issue stalls and the output queues are passed while empty. A world that still owes an output
+    // of a step processed before that bound is dropped, and in the others the step behind the first owed output is
+    // held back to the bound.
     function void port_idle(int stream, longint cycle);
       for (int qp = 0; qp < QP_COUNT; qp++) begin
+        qp_world kept[$];
+        bit late;
         bit moved;
         if (abandoned[qp]) continue;
-        moved = 0;
-        foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
-        if (moved) regroup(10'(qp), cycle);
-      end
-    endfunction
+        late = 0;
+        foreach (worlds[qp][i]) if (worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) late = 1;
+        if (late) begin
+          foreach (worlds[qp][i]) if (!worlds[qp][i].overdue(stream, cycle - HOLD_CYCLES)) kept.push_back(worlds[qp][i]);
+          if (kept.size() == 0) begin
+            report($sformatf("cycle %0d qp %0d: %s never seen, although the port has been empty since its event (%0d orders)",
+                             cycle, qp, expectation(worlds[qp][0], stream), worlds[qp].size()));
+            abandoned[qp] = 1;
+            continue;
+          end
+          worlds[qp] = kept;
+        end
 
-    function void regroup(logic [9:0] qp, longint cycle);
-      world_set set;
-      set = new;
-      foreach (worlds[qp][i]) void'(set.add(worlds[qp][i]));
-      set.collect(worlds[qp]);
-      settle_wake(qp, cycle);
+        // holding back changes no shape, so the worlds need no merge
+        moved = late;
+        foreach (worlds[qp][i]) if (worlds[qp][i].hold_back(stream, cycle - HOLD_CYCLES)) moved = 1;
+        if (moved) settle_wake(10'(qp), cycle);
+      end
     endfunction
 
     // A send without its grant, or a QP of which no world has processed everything with every output seen. The
@@ -651,17 +770,22 @@ package telde_rtx_scoreboard_pkg;
                                               send_text(sends[0])));
     endfunction
 
-    function int timeout_total();
-      int total;
-      total = 0;
-      for (int qp = 0; qp < QP_COUNT; qp++) total += worlds[qp][0].timeouts;
-      return total;
-    endfunction
-
-    function bit timeouts_known();
-      for (int qp = 0; qp < QP_COUNT; qp++)
-        foreach (worlds[qp][i]) if (worlds[qp][i].timeouts != worlds[qp][0].timeouts) return 0;
-      return 1;
+    // The timeout counter lies between the sums of each QP's fewest and most timeouts over its worlds.
+    function void timeout_range(output longint low, output longint high);
+      low = 0;
+      high = 0;
+      for (int qp = 0; qp < QP_COUNT; qp++) begin
+        int fewest;
+        int most;
+        fewest = worlds[qp][0].timeouts;
+        most = worlds[qp][0].timeouts;
+        foreach (worlds[qp][i]) begin
+          if (worlds[qp][i].timeouts < fewest) fewest = worlds[qp][i].timeouts;
+          if (worlds[qp][i].timeouts > most) most = worlds[qp][i].timeouts;
+        end
+        low += fewest;
+        high += most;
+      end
     endfunction
   endclass
 
