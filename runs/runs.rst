@@ -495,3 +495,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,203 (sign-off)
      - :doc:`signoff-10`
+   * - signoff-11 (2060b35, release 1.2)
+     - plain ``make signoff`` from a clean checkout (SIGNOFF PASS, 29
+       passed with the record; the clock-tree check open at 330.2 ps)
+     - as signoff-10, whose final DEF and netlist it repeats byte for byte
+     - 0.0
+     - pass, +12.6 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,203 (sign-off)
+     - :doc:`signoff-11`

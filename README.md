@@ -10,7 +10,7 @@ The specification is in doc/spec.rst, the ports and registers in doc/interface.r
 
 The block is signed off when one `make signoff` run gives SIGNOFF PASS and every one of the project's own checks passes in that run. Release 1.2 is not signed off in that sense: the sign-off command passes, but the own clock-tree check is open. Its insertion at SS, extracted, is 330.2 ps, within the specification's 350 ps limit but 0.2 ps over the 330 ps that the plan's stage budget allows, and it stands in signoff/pending with that figure.
 
-Release 1.2 is the commit that adds this README, tagged v1.2. Its figures come from run signoff-10 (runs/signoff-10.rst), `make signoff SIGNOFF_ARGS=--record` with the flow of commit 4fdaa28, which rebuilt the tree stage onwards on the placement of run signoff-9 (same inputs up to placement) and wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed), own checks 6 passed and 1 open. The release's verdict is that of run signoff-11, a plain `make signoff` of the release commit from a clean checkout with an empty build folder, which checks the record; its result is recorded in the commit after the release. The first full run of this flow, signoff-9 of commit d406fdc (runs/signoff-9.rst), gave SIGNOFF FAIL (setup -11.8 ps on the context loop, slew at FF on a 95-load net), and its fixes are in 4fdaa28. Release 1.1 (commit 280744a, run signoff-8) gave SIGNOFF PASS with three own checks not met.
+The release's figures come from run signoff-10 (runs/signoff-10.rst), `make signoff SIGNOFF_ARGS=--record` with the flow of commit 4fdaa28, which rebuilt the tree stage onwards on the placement of run signoff-9 (same inputs up to placement) and wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed), own checks 6 passed and 1 open. Release 1.2 is commit 2060b35. Its verdict is that of run signoff-11 (runs/signoff-11.rst), a plain `make signoff` from a clean clone with an empty build folder: **SIGNOFF PASS** (29 passed, the record included), own checks 6 passed and the clock-tree check open. Its final DEF and netlist repeat signoff-10's byte for byte. The clone was made at 4fdaa28, whose flow is the release's, and was moved forward to 2060b35, which adds only records, documents and the pending list, during detailed routing, before the sign-off step read them. The first full run of this flow, signoff-9 of commit d406fdc (runs/signoff-9.rst), gave SIGNOFF FAIL (setup -11.8 ps on the context loop, slew at FF on a 95-load net), and its fixes are in 4fdaa28. Release 1.1 (commit 280744a, run signoff-8) gave SIGNOFF PASS with three own checks not met.
 
 Each row names the run and the commit that gave its figure. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
 
@@ -74,7 +74,7 @@ Open:
 - the layer table fitted to run signoff-8 is not in use: with it and the RTL of 802ec44 together the global placer diverged and placement ended at +7.3 ps against its 120 ps margin, so the flow keeps route-2's table, which the reworked check passes (runs/place-7.rst, runs/rcfit-3.rst). The placer's outcome turns on small changes of the netlist or the table, and no flow step guards against it yet;
 - the global-route estimate is optimistic on the context loop, by up to 39.9 ps on single endpoints in run signoff-10 and 47.5 ps on the worst one in signoff-9, from the vias along its nets of several sinks that no per-layer table follows (runs/rcfit-2.rst, runs/rcfit-3.rst); the repair's 70 ps target covers it in this run;
 - the directed case entry_wait_nak_stall fails and stays in as a listed miss: a send waits without bound behind an ACK of another QP in its order-table entry while that ACK waits for retransmit credit. The specification counts this as contention (DR-22); the requirement's 7-cycle bound holds without it;
-- the bench: the scoreboard's cost fix, the specification's deadline rule, seed 24's verdict and a directed case that catches the timer requester's bank-hazard mutant on every seed are in runs/scoreboard-3.rst and land after this release, so the release's bench still has the weaknesses of runs/scoreboard-2.rst (seed 24 at the world limit, the 32-cycle arming rule, the mutant caught only on some seeds);
+- the bench of release 1.2 still has the weaknesses of runs/scoreboard-2.rst (seed 24 at the world limit, the 32-cycle arming rule, the bank-hazard mutant caught only on some seeds). The commit after the release (e7b6a66) lands the fix (runs/scoreboard-3.rst): deadlines follow the specification's timer scan, seeds 1 to 60 all pass, a directed case catches that mutant on every seed, and the list takes 20.9 s. The sign-off's bench, coverage and mutant checks and CI passed on it, but no full sign-off, and so no gate-level simulation, has run it yet;
 - the mutant proofs rest on facts of the pipeline that no proof covers (runs/mutants-2.rst), and the timer proof holds scan_en at 0;
 - power is reported at the typical corner only, and the sign-off's total counts each macro twice.
 
@@ -88,7 +88,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 13 minutes 16 seconds from a clean clone with an empty HOME at commit 232a81e. The commits after it change the flow from the tree stage on, the records, documents and the pending list, none of which CI runs.
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 13 minutes 1 second from a clean clone with an empty HOME at commit e7b6a66, after the release. Later commits change only records and documents.
 
 | target | what it builds |
 |---|---|
