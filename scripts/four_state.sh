@@ -33,7 +33,7 @@ rm -f "$work/four_state.vvp" "$work/compile.log" "$work/simulation.log"
 # compile
 # The kit's sequential models carry ifnone edge paths that Icarus skips with a "sorry" message, so only errors count.
 # shellcheck disable=SC2086
-iverilog -g2005 -s four_state_tb -o "$work/four_state.vvp" "$here/four_state_tb.v" $sources $models $cell_models \
+iverilog -g2005 -I "$root/tb" -s four_state_tb -o "$work/four_state.vvp" "$here/four_state_tb.v" $sources $models $cell_models \
     > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f "$work/four_state.vvp" ]; then

@@ -10,71 +10,15 @@ module four_state_tb;
     localparam TAIL_CYCLES = 300;
     localparam WAIT_LIMIT = 2000;
 
-    reg clk = 1'b0;
-    reg ring_clk = 1'b0;
-    reg rst_n = 1'b0;
-    reg ring_rst_n = 1'b0;
+    `include "telde_rtx_ports.vh"
+
+    initial drive_idle_inputs;
 
     always #(CLK_HALF) clk = ~clk;
     initial begin
         #3.3;
         forever #(RING_HALF) ring_clk = ~ring_clk;
     end
-
-    reg send_req_valid = 1'b0;
-    reg [63:0] send_req_data = 64'd0;
-    reg grant_ready = 1'b1;
-    reg cpl_ready = 1'b1;
-    reg rtx_ready = 1'b1;
-    reg ack_valid = 1'b0;
-    reg [127:0] ack_data = 128'd0;
-    reg ring_in_valid = 1'b0;
-    reg [31:0] ring_in_data = 32'd0;
-    reg scan_en = 1'b0;
-    reg test_mode = 1'b0;
-    reg [23:0] scan_in = 24'd0;
-
-    wire send_req_ready;
-    wire grant_valid;
-    wire [63:0] grant_data;
-    wire cpl_valid;
-    wire [31:0] cpl_data;
-    wire rtx_valid;
-    wire [63:0] rtx_data;
-    wire ack_ready;
-    wire ring_out_valid;
-    wire [31:0] ring_out_data;
-    wire [23:0] scan_out;
-
-    telde_rtx dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .ring_clk(ring_clk),
-        .ring_rst_n(ring_rst_n),
-        .send_req_valid(send_req_valid),
-        .send_req_ready(send_req_ready),
-        .send_req_data(send_req_data),
-        .grant_valid(grant_valid),
-        .grant_ready(grant_ready),
-        .grant_data(grant_data),
-        .cpl_valid(cpl_valid),
-        .cpl_ready(cpl_ready),
-        .cpl_data(cpl_data),
-        .rtx_valid(rtx_valid),
-        .rtx_ready(rtx_ready),
-        .rtx_data(rtx_data),
-        .ack_valid(ack_valid),
-        .ack_ready(ack_ready),
-        .ack_data(ack_data),
-        .ring_in_valid(ring_in_valid),
-        .ring_in_data(ring_in_data),
-        .ring_out_valid(ring_out_valid),
-        .ring_out_data(ring_out_data),
-        .scan_en(scan_en),
-        .test_mode(test_mode),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
-    );
 
     // unknown-value monitor, armed when both resets are released
     reg checking = 1'b0;

@@ -78,7 +78,7 @@ grep -q 'MAX_LENGTH = [1-9]' "$work/scan_chains.svh" || fail "no chain was trace
 
 # build and run
 # shellcheck disable=SC2086
-timeout 3600 verilator --binary --timing -j "$threads" -O1 --top-module scan_shift_tb -Mdir "$work/obj" -I"$work" \
+timeout 3600 verilator --binary --timing -j "$threads" -O1 --top-module scan_shift_tb -Mdir "$work/obj" -I"$work" -I"$root/tb" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH -Wno-COMBDLY --x-assign unique --x-initial unique \
     "$here/scan_shift_tb.sv" "$work/netlist.v" "$work/cells.v" "$work/clock_gates.v" $models > "$work/build.log" 2>&1
 status=$?

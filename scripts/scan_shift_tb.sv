@@ -12,54 +12,20 @@ module scan_shift_tb;
     localparam int TOTAL = FLUSH + MARKERS + PATTERN + RANDOM;
     localparam int SEARCH = 2 * MAX_LENGTH + 16;
 
+    `include "telde_rtx_ports.vh"
+
+    // shift mode, functional inputs idle
+    initial begin
+        drive_idle_inputs();
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        scan_en = 1'b1;
+        test_mode = 1'b1;
+    end
+
     // clk at 100 MHz; ring_clk runs at another rate, which only a leak through the test clock mux would show
-    logic clk = 1'b0;
-    logic ring_clk = 1'b0;
     always #5.0 clk = ~clk;
     always #3.65 ring_clk = ~ring_clk;
-
-    logic [23:0] scan_in = '0;
-    wire [23:0] scan_out;
-    wire send_req_ready;
-    wire grant_valid;
-    wire [63:0] grant_data;
-    wire cpl_valid;
-    wire [31:0] cpl_data;
-    wire rtx_valid;
-    wire [63:0] rtx_data;
-    wire ack_ready;
-    wire ring_out_valid;
-    wire [31:0] ring_out_data;
-
-    telde_rtx dut (
-        .clk(clk),
-        .rst_n(1'b1),
-        .ring_clk(ring_clk),
-        .ring_rst_n(1'b1),
-        .send_req_valid(1'b0),
-        .send_req_ready(send_req_ready),
-        .send_req_data(64'd0),
-        .grant_valid(grant_valid),
-        .grant_ready(1'b1),
-        .grant_data(grant_data),
-        .cpl_valid(cpl_valid),
-        .cpl_ready(1'b1),
-        .cpl_data(cpl_data),
-        .rtx_valid(rtx_valid),
-        .rtx_ready(1'b1),
-        .rtx_data(rtx_data),
-        .ack_valid(1'b0),
-        .ack_ready(ack_ready),
-        .ack_data(128'd0),
-        .ring_in_valid(1'b0),
-        .ring_in_data(32'd0),
-        .ring_out_valid(ring_out_valid),
-        .ring_out_data(ring_out_data),
-        .scan_en(1'b1),
-        .test_mode(1'b1),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
-    );
 
     bit stimulus [CHAINS][TOTAL];
     bit response [CHAINS][TOTAL];

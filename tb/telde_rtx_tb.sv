@@ -37,65 +37,7 @@ module telde_rtx_tb;
     longint cycle;
   } ring_packet_t;
 
-  // ports
-
-  logic clk = 1'b0;
-  logic rst_n;
-  logic ring_clk = 1'b0;
-  logic ring_rst_n;
-  logic send_req_valid;
-  logic send_req_ready;
-  logic [63:0] send_req_data;
-  logic grant_valid;
-  logic grant_ready;
-  logic [63:0] grant_data;
-  logic cpl_valid;
-  logic cpl_ready;
-  logic [31:0] cpl_data;
-  logic rtx_valid;
-  logic rtx_ready;
-  logic [63:0] rtx_data;
-  logic ack_valid;
-  logic ack_ready;
-  logic [127:0] ack_data;
-  logic ring_in_valid;
-  logic [31:0] ring_in_data;
-  logic ring_out_valid;
-  logic [31:0] ring_out_data;
-  logic scan_en;
-  logic test_mode;
-  logic [23:0] scan_in;
-  logic [23:0] scan_out;
-
-  telde_rtx dut (
-      .clk(clk),
-      .rst_n(rst_n),
-      .ring_clk(ring_clk),
-      .ring_rst_n(ring_rst_n),
-      .send_req_valid(send_req_valid),
-      .send_req_ready(send_req_ready),
-      .send_req_data(send_req_data),
-      .grant_valid(grant_valid),
-      .grant_ready(grant_ready),
-      .grant_data(grant_data),
-      .cpl_valid(cpl_valid),
-      .cpl_ready(cpl_ready),
-      .cpl_data(cpl_data),
-      .rtx_valid(rtx_valid),
-      .rtx_ready(rtx_ready),
-      .rtx_data(rtx_data),
-      .ack_valid(ack_valid),
-      .ack_ready(ack_ready),
-      .ack_data(ack_data),
-      .ring_in_valid(ring_in_valid),
-      .ring_in_data(ring_in_data),
-      .ring_out_valid(ring_out_valid),
-      .ring_out_data(ring_out_data),
-      .scan_en(scan_en),
-      .test_mode(test_mode),
-      .scan_in(scan_in),
-      .scan_out(scan_out)
-  );
+  `include "telde_rtx_ports.vh"
 
   telde_rtx_scoreboard board;
 

@@ -42,60 +42,9 @@ module intake_cases_tb;
     longint since;
   } transfer_t;
 
-  // ports
+  `include "telde_rtx_ports.vh"
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic send_req_valid = 1'b0;
-  logic send_req_ready;
-  logic [63:0] send_req_data = 64'd0;
-  logic grant_valid;
-  logic grant_ready = 1'b1;
-  logic [63:0] grant_data;
-  logic cpl_valid;
-  logic cpl_ready = 1'b1;
-  logic [31:0] cpl_data;
-  logic rtx_valid;
-  logic rtx_ready = 1'b1;
-  logic [63:0] rtx_data;
-  logic ack_valid = 1'b0;
-  logic ack_ready;
-  logic [127:0] ack_data = 128'd0;
-  logic ring_out_valid;
-  logic [31:0] ring_out_data;
-  logic [23:0] scan_out;
-
-  telde_rtx dut (
-      .clk(clk),
-      .rst_n(rst_n),
-      .ring_clk(ring_clk),
-      .ring_rst_n(ring_rst_n),
-      .send_req_valid(send_req_valid),
-      .send_req_ready(send_req_ready),
-      .send_req_data(send_req_data),
-      .grant_valid(grant_valid),
-      .grant_ready(grant_ready),
-      .grant_data(grant_data),
-      .cpl_valid(cpl_valid),
-      .cpl_ready(cpl_ready),
-      .cpl_data(cpl_data),
-      .rtx_valid(rtx_valid),
-      .rtx_ready(rtx_ready),
-      .rtx_data(rtx_data),
-      .ack_valid(ack_valid),
-      .ack_ready(ack_ready),
-      .ack_data(ack_data),
-      .ring_in_valid(1'b0),
-      .ring_in_data(32'd0),
-      .ring_out_valid(ring_out_valid),
-      .ring_out_data(ring_out_data),
-      .scan_en(1'b0),
-      .test_mode(1'b0),
-      .scan_in(24'd0),
-      .scan_out(scan_out)
-  );
+  initial drive_idle_inputs();
 
   // clocks
 

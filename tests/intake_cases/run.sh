@@ -44,7 +44,8 @@ rm -rf "$work/obj" "$work"/*.log
 # shellcheck disable=SC2086
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module intake_cases_tb -o intake_cases \
-    -j "$threads" -O1 -CFLAGS -O1 --Mdir "$work/obj" "$work/cells.v" $models $sources "$here/intake_cases_tb.sv" \
+    -j "$threads" -O1 -CFLAGS -O1 --Mdir "$work/obj" -I"$root/tb" "$work/cells.v" $models $sources \
+    "$here/intake_cases_tb.sv" \
     > "$work/build.log" 2>&1 || fail "verilator could not build the bench (log $work/build.log)"
 
 # runs, one process a case
