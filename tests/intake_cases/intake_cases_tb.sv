@@ -42,6 +42,13 @@ module intake_cases_tb;
     longint since;
   } transfer_t;
 
+  // a port's handshake as seen before a rising edge
+  typedef struct {
+    logic valid;
+    logic ready;
+    logic [127:0] data;
+  } handshake_t;
+
   `include "telde_rtx_ports.vh"
 
   initial drive_idle_inputs();
@@ -85,21 +92,11 @@ module intake_cases_tb;
   longint issue_edges[$];
   logic [13:0] issue_words[$];
 
-  logic held_send_valid;
-  logic held_send_ready;
-  logic [63:0] held_send_data;
-  logic held_ack_valid;
-  logic held_ack_ready;
-  logic [127:0] held_ack_data;
-  logic held_grant_valid;
-  logic held_grant_ready;
-  logic [63:0] held_grant_data;
-  logic held_cpl_valid;
-  logic held_cpl_ready;
-  logic [31:0] held_cpl_data;
-  logic held_rtx_valid;
-  logic held_rtx_ready;
-  logic [63:0] held_rtx_data;
+  handshake_t held_send;
+  handshake_t held_ack;
+  handshake_t held_grant;
+  handshake_t held_cpl;
+  handshake_t held_rtx;
 
   function automatic void fail(string text);
     failures++;
@@ -214,53 +211,43 @@ module intake_cases_tb;
       void'(ack_queue.pop_front());
     end
 
-    held_send_valid = send_req_valid;
-    held_send_ready = send_req_ready;
-    held_send_data = send_req_data;
-    held_ack_valid = ack_valid;
-    held_ack_ready = ack_ready;
-    held_ack_data = ack_data;
-    held_grant_valid = grant_valid;
-    held_grant_ready = grant_ready;
-    held_grant_data = grant_data;
-    held_cpl_valid = cpl_valid;
-    held_cpl_ready = cpl_ready;
-    held_cpl_data = cpl_data;
-    held_rtx_valid = rtx_valid;
-    held_rtx_ready = rtx_ready;
-    held_rtx_data = rtx_data;
+    held_send = '{send_req_valid, send_req_ready, send_req_data};
+    held_ack = '{ack_valid, ack_ready, ack_data};
+    held_grant = '{grant_valid, grant_ready, grant_data};
+    held_cpl = '{cpl_valid, cpl_ready, cpl_data};
+    held_rtx = '{rtx_valid, rtx_ready, rtx_data};
 
     @(negedge clk);
 
-    if (held_send_valid && held_send_ready) begin
-      sends.push_back('{{64'd0, held_send_data}, edge_count, edge_count});
-      trace($sformatf("send accepted, %s", send_text(held_send_data)));
+    if (held_send.valid && held_send.ready) begin
+      sends.push_back('{held_send.data, edge_count, edge_count});
+      trace($sformatf("send accepted, %s", send_text(held_send.data[63:0])));
       send_presenting = 0;
       send_req_valid = 1'b0;
     end
-    if (held_ack_valid && held_ack_ready) begin
-      acks.push_back('{held_ack_data, edge_count, edge_count});
-      trace($sformatf("ack accepted, %s", ack_text(held_ack_data)));
+    if (held_ack.valid && held_ack.ready) begin
+      acks.push_back('{held_ack.data, edge_count, edge_count});
+      trace($sformatf("ack accepted, %s", ack_text(held_ack.data)));
       ack_presenting = 0;
       ack_valid = 1'b0;
     end
-    if (held_grant_valid && held_grant_ready) begin
-      grants.push_back('{{64'd0, held_grant_data}, edge_count, grant_since});
-      trace($sformatf("grant taken (valid since %0d), %s", grant_since - origin, grant_text(held_grant_data)));
+    if (held_grant.valid && held_grant.ready) begin
+      grants.push_back('{held_grant.data, edge_count, grant_since});
+      trace($sformatf("grant taken (valid since %0d), %s", grant_since - origin, grant_text(held_grant.data[63:0])));
     end
-    if (held_cpl_valid && held_cpl_ready) begin
-      completions.push_back('{{96'd0, held_cpl_data}, edge_count, cpl_since});
-      trace($sformatf("completion taken (valid since %0d), %s", cpl_since - origin, cpl_text(held_cpl_data)));
+    if (held_cpl.valid && held_cpl.ready) begin
+      completions.push_back('{held_cpl.data, edge_count, cpl_since});
+      trace($sformatf("completion taken (valid since %0d), %s", cpl_since - origin, cpl_text(held_cpl.data[31:0])));
     end
-    if (held_rtx_valid && held_rtx_ready) begin
-      retransmits.push_back('{{64'd0, held_rtx_data}, edge_count, rtx_since});
-      trace($sformatf("retransmit taken (valid since %0d), %s", rtx_since - origin, rtx_text(held_rtx_data)));
+    if (held_rtx.valid && held_rtx.ready) begin
+      retransmits.push_back('{held_rtx.data, edge_count, rtx_since});
+      trace($sformatf("retransmit taken (valid since %0d), %s", rtx_since - origin, rtx_text(held_rtx.data[63:0])));
     end
 
     // first edge of each output word
-    if (grant_valid && (!held_grant_valid || held_grant_ready)) grant_since = edge_count;
-    if (cpl_valid && (!held_cpl_valid || held_cpl_ready)) cpl_since = edge_count;
-    if (rtx_valid && (!held_rtx_valid || held_rtx_ready)) rtx_since = edge_count;
+    if (grant_valid && (!held_grant.valid || held_grant.ready)) grant_since = edge_count;
+    if (cpl_valid && (!held_cpl.valid || held_cpl.ready)) cpl_since = edge_count;
+    if (rtx_valid && (!held_rtx.valid || held_rtx.ready)) rtx_since = edge_count;
 
     // issue register, for the trace only
     if (dut.issue_valid === 1'b1) begin
@@ -307,13 +294,17 @@ module intake_cases_tb;
     end
   endtask
 
-  task automatic reset_core();
+  task automatic drop_inputs();
     send_queue.delete();
     ack_queue.delete();
     send_presenting = 0;
     ack_presenting = 0;
     send_req_valid = 1'b0;
     ack_valid = 1'b0;
+  endtask
+
+  task automatic reset_core();
+    drop_inputs();
     rst_n = 1'b0;
     run_cycles(RESET_CYCLES);
     rst_n = 1'b1;
@@ -390,6 +381,31 @@ module intake_cases_tb;
     if (completions.size() != taken || !cpl_valid) fail("setup: the completions are not held");
   endtask
 
+  // QP 0 open at PSN 1000 with 128 packets in flight, and the completions held
+  task automatic start_held_case(int wr_id);
+    start_case();
+    request(OP_OPEN, 0, 16'h0100, 0, 1000, GRANTED);
+    request(OP_SEND, 0, wr_id, 128, 0, GRANTED);
+    hold_completions(16);
+  endtask
+
+  // the one grant of a SEND for QP 0, which must follow the ACK that moves the window base to 1128
+  function automatic void check_window_grant(int wr_id, string order);
+    int index;
+    if (count_grants(OP_SEND, 0, wr_id) != 1) fail("the SEND was not granted exactly once");
+    else begin
+      index = find_grant(OP_SEND, 0, wr_id);
+      if (grants[index].word[1:0] != GRANTED || grants[index].word[51:28] != 24'd1128)
+        fail($sformatf("%s, expected GRANTED first psn 1128%s", grant_text(grants[index].word[63:0]), order));
+    end
+  endfunction
+
+  // an OPEN for each QP, with its WR id, after the reset
+  task automatic start_open_case(int qps[$], int wr_ids[$]);
+    start_case();
+    foreach (qps[i]) request(OP_OPEN, qps[i], wr_ids[i], 0, 0, GRANTED);
+  endtask
+
   task automatic start_case();
     reset_core();
     sends.delete();
@@ -453,10 +469,7 @@ module intake_cases_tb;
     longint start;
     longint latency;
     int acks_after;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 0, GRANTED);
-    request(OP_OPEN, 65, 16'h0165, 0, 0, GRANTED);
-    request(OP_OPEN, 130, 16'h01A2, 0, 0, GRANTED);
+    start_open_case({0, 65, 130}, {16'h0100, 16'h0165, 16'h01A2});
 
     begin_trace();
     start = edge_count;
@@ -491,10 +504,7 @@ module intake_cases_tb;
   task automatic case_entry_wait_bank_held();
     longint start;
     longint latency;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 0, GRANTED);
-    request(OP_OPEN, 1, 16'h0101, 0, 0, GRANTED);
-    request(OP_OPEN, 65, 16'h0165, 0, 0, GRANTED);
+    start_open_case({0, 1, 65}, {16'h0100, 16'h0101, 16'h0165});
 
     // pending ACK in the entry, nothing else
     begin_trace();
@@ -531,9 +541,7 @@ module intake_cases_tb;
   task automatic case_entry_wait_nak_stall();
     longint start;
     longint latency;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 0, GRANTED);
-    request(OP_OPEN, 65, 16'h0165, 0, 0, GRANTED);
+    start_open_case({0, 65}, {16'h0100, 16'h0165});
     request(OP_SEND, 65, 16'h00C5, 8, 0, GRANTED);
 
     // 64 retransmit commands use every retransmit credit, so the 65th NAK waits at the head
@@ -571,12 +579,9 @@ module intake_cases_tb;
     longint latency;
     int index;
     int accepted;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 1000, GRANTED);
-    request(OP_SEND, 0, 16'h00D0, 128, 0, GRANTED);
+    start_held_case(16'h00D0);
 
-    // completions held, 63 ACK events at base and a 64th that advances base to next
-    hold_completions(16);
+    // 63 ACK events at base and a 64th that advances base to next
     begin_trace();
     for (index = 0; index < 63; index++) ack_at(ack_word(KIND_ACK, 0, 1000), 0);
     ack_at(ack_word(KIND_ACK, 0, 1128), 0);
@@ -592,12 +597,7 @@ module intake_cases_tb;
     if (find_grant(OP_SEND, 0, 16'h00D1) >= 0) fail("the SEND was granted while the ACK events ahead of it were held");
     cpl_ready = 1'b1;
     settle();
-    if (count_grants(OP_SEND, 0, 16'h00D1) != 1) fail("the SEND was not granted exactly once");
-    else begin
-      index = find_grant(OP_SEND, 0, 16'h00D1);
-      if (grants[index].word[1:0] != GRANTED || grants[index].word[51:28] != 24'd1128)
-        fail($sformatf("%s, expected GRANTED first psn 1128 after the 64th ACK", grant_text(grants[index].word[63:0])));
-    end
+    check_window_grant(16'h00D1, " after the 64th ACK");
     index = -1;
     foreach (completions[i]) if (completions[i].word[9:0] == 10'd0) index = i;
     if (index < 0 || completions[index].word[31:0] != {1'b0, DONE, 3'd1, 16'h00D0, 10'd0})
@@ -630,10 +630,7 @@ module intake_cases_tb;
     longint start;
     longint take_edge;
     int index;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 1000, GRANTED);
-    request(OP_SEND, 0, 16'h00E0, 128, 0, GRANTED);
-    hold_completions(16);
+    start_held_case(16'h00E0);
 
     // A1 at base, A2 advancing base by 8, both held by completion credit
     begin_trace();
@@ -655,12 +652,7 @@ module intake_cases_tb;
     if (sends[find_send(OP_SEND, 0, 16'h00E1)].edge_number != take_edge) fail("the send was not accepted at A1's issue edge");
     cpl_ready = 1'b1;
     settle();
-    if (count_grants(OP_SEND, 0, 16'h00E1) != 1) fail("the SEND was not granted exactly once");
-    else begin
-      index = find_grant(OP_SEND, 0, 16'h00E1);
-      if (grants[index].word[1:0] != GRANTED || grants[index].word[51:28] != 24'd1128)
-        fail($sformatf("%s, expected GRANTED first psn 1128 (A2 first)", grant_text(grants[index].word[63:0])));
-    end
+    check_window_grant(16'h00E1, " (A2 first)");
   endtask
 
   // rst_n in mid-traffic, then a send in the first cycle the port is ready
@@ -724,12 +716,7 @@ module intake_cases_tb;
       else if (acks[i].edge_number > fall_edge) note($sformatf("ACK event accepted at edge %0d after the fall of rst_n", acks[i].edge_number - fall_edge));
 
     // an access in the first cycle after the sweep
-    send_queue.delete();
-    ack_queue.delete();
-    send_presenting = 0;
-    ack_presenting = 0;
-    send_req_valid = 1'b0;
-    ack_valid = 1'b0;
+    drop_inputs();
     rst_n = 1'b1;
     rise_edge = edge_count;
     send_at(send_word(OP_SEND, 3, 16'h00F4, 1, 0), 0);
@@ -761,10 +748,7 @@ module intake_cases_tb;
   task automatic case_pass_over();
     longint start;
     longint latency;
-    start_case();
-    request(OP_OPEN, 0, 16'h0100, 0, 0, GRANTED);
-    request(OP_OPEN, 4, 16'h0104, 0, 0, GRANTED);
-    request(OP_OPEN, 8, 16'h0108, 0, 0, GRANTED);
+    start_open_case({0, 4, 8}, {16'h0100, 16'h0104, 16'h0108});
 
     begin_trace();
     start = edge_count + 10;
