@@ -12,6 +12,8 @@ fail() {
     exit 1
 }
 
+source "$root/scripts/bench_functions.sh" || fail "cannot read scripts/bench_functions.sh"
+
 [ -n "$depth" ] || fail "no window depth given"
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 command -v python3 > /dev/null || fail "python3 is not on PATH"
@@ -52,23 +54,7 @@ while read -r file; do
 done < "$work/rtl.txt"
 bench_sources=$(tr '\n' ' ' < "$work/bench.txt")
 
-# The RTL instantiates ICGx1, INVx1 and AO22x2 directly. Verilator does not take the kit's UDP models of them,
-# so they are modelled here from their Liberty functions.
-cat > "$work/cells.v" << 'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module INVx1_ASAP7_75t_R (output Y, input A);
-  assign Y = ~A;
-endmodule
-
-module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-EOF
+write_cell_models "$work/cells.v"
 
 # build
 rm -rf "$work/obj" "$work"/run_*.log
@@ -104,9 +90,7 @@ run_one() {
 index=0
 while read -r arguments; do
     index=$((index + 1))
-    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
-        wait -n
-    done
+    wait_for_slot "$threads"
     run_one "$index" "$arguments" &
 done < "$work/runs.txt"
 wait

@@ -15,29 +15,15 @@ fail() {
     exit 1
 }
 
+source "$root/scripts/bench_functions.sh" || fail "cannot read scripts/bench_functions.sh"
+
 command -v verilator > /dev/null || fail "verilator is not on PATH"
 sources=$(ls "$rtl"/*.v 2> /dev/null) || fail "no RTL in $rtl"
 models=$(ls "$root"/models/*.v 2> /dev/null) || fail "no macro models in $root/models"
 mkdir -p "$work" || fail "cannot create $work"
 work=$(cd "$work" && pwd)
 
-# The RTL instantiates ICGx1, INVx1 and AO22x2 directly. Verilator does not take the kit's UDP models of them,
-# so they are modelled here from their Liberty functions.
-cat > "$work/cells.v" << 'CELLS'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-
-module INVx1_ASAP7_75t_R (output Y, input A);
-  assign Y = ~A;
-endmodule
-
-module AO22x2_ASAP7_75t_R (output Y, input A1, input A2, input B1, input B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-CELLS
+write_cell_models "$work/cells.v"
 
 # build
 rm -rf "$work/obj" "$work"/*.log
@@ -50,9 +36,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # runs, one process a case
 for name in $cases; do
-    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
-        wait -n
-    done
+    wait_for_slot "$threads"
     (
         timeout "$seconds" "$work/obj/intake_cases" +verilator+seed+1 +verilator+rand+reset+2 +case="$name" \
             > "$work/$name.log" 2>&1
