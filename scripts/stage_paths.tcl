@@ -26,16 +26,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-proc pin_object {name} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-        error "no pin or port $name in $::stage"
-    }
-    return $pin
-}
+source [file join [file dirname [info script]] pin_object.tcl]
 
 proc ps {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]

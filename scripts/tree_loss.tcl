@@ -59,15 +59,23 @@ if {$stage ne "summary"} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 
-    proc pin_object {name} {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} {
-            set pin [get_ports -quiet $name]
+    source [file join [file dirname [info script]] pin_object.tcl]
+
+    # input ports that the port hold margin covers
+    proc held_input_ports {} {
+        set held {}
+        foreach port [all_inputs] {
+            set excluded 0
+            foreach pattern $::env(PORT_HOLD_EXCLUDE) {
+                if {[string match $pattern [get_name $port]]} {
+                    set excluded 1
+                }
+            }
+            if {!$excluded} {
+                lappend held $port
+            }
         }
-        if {$pin eq ""} {
-            error "no pin or port $name"
-        }
-        return $pin
+        return $held
     }
 
     # Rows of a full_clock_expanded report, split into launch clock, data and capture clock. Launch is the clock
@@ -330,18 +338,7 @@ if {$stage eq "unrepaired"} {
     set out [open $directory/unrepaired.txt w]
     foreach constraints {flow repair} {
         if {$constraints eq "repair"} {
-            set held {}
-            foreach port [all_inputs] {
-                set excluded 0
-                foreach pattern $::env(PORT_HOLD_EXCLUDE) {
-                    if {[string match $pattern [get_name $port]]} {
-                        set excluded 1
-                    }
-                }
-                if {!$excluded} {
-                    lappend held $port
-                }
-            }
+            set held [held_input_ports]
             set_input_delay {*}[at_mean_arrival $::env(CLOCK_PORT)] -min -$port_margin $held
             report_worst_slack -min -digits 1
         }
@@ -382,18 +379,7 @@ if {$stage eq "unrepaired"} {
 
 # hold at BC of the endpoints behind the held input ports
 if {$stage eq "ports"} {
-    set held {}
-    foreach port [all_inputs] {
-        set excluded 0
-        foreach pattern $::env(PORT_HOLD_EXCLUDE) {
-            if {[string match $pattern [get_name $port]]} {
-                set excluded 1
-            }
-        }
-        if {!$excluded} {
-            lappend held $port
-        }
-    }
+    set held [held_input_ports]
     set out [open $directory/ports_$::env(PORTS_TAG).txt w]
     foreach path_end [find_timing_paths -path_delay min -scenes BC -from $held -group_path_count 1000000 \
             -endpoint_path_count 1] {
