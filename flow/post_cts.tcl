@@ -297,6 +297,16 @@ estimate_parasitics -placement
 proc clock_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
+
+# A macro's buffer that climbs, and each trim, stands beside the driver of the net it joins and drives the wire
+# out to the macro itself, so that the tap or branch net keeps its span. Left at their macros, nine buffers
+# spread one band tap's net over 130 um and made its registers the latest of the block (runs/cts-8.rst).
+proc stand_beside_driver {inst net} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        $inst setLocation {*}[[$driver getInst] getLocation]
+    }
+}
 set register_pins [get_pins -hierarchical */CLK -filter "is_register_clock == 1"]
 set total 0.0
 foreach pin $register_pins {
@@ -322,6 +332,7 @@ for {set pass 1} {$pass <= $::env(MACRO_CLOCK_PASSES)} {incr pass} {
     dict for {pin entry} $macro_pins {
         lassign $entry buffer before trims
         set start_net [[$buffer findITerm A] getNet]
+        set start_location [$buffer getLocation]
         set start_trims [llength $trims]
 
         # A late macro first gives up its own trim buffers, then climbs one buffer level at a time.
@@ -335,6 +346,7 @@ for {set pass 1} {$pass <= $::env(MACRO_CLOCK_PASSES)} {incr pass} {
             set upper [[[$driver getInst] findITerm A] getNet]
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $upper
+            stand_beside_driver $buffer $upper
             set driver_name [[$driver getInst] getName]
             if {$driver_name in $trims} {
                 odb::dbInst_destroy [$driver getInst]
@@ -354,6 +366,11 @@ for {set pass 1} {$pass <= $::env(MACRO_CLOCK_PASSES)} {incr pass} {
                 abs([lindex $lower 1] - $register_mean) <= $::env(MACRO_CLOCK_TOLERANCE)} {
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect [lindex $lower 0]
+            if {[lindex $lower 0] eq $start_net} {
+                $buffer setLocation {*}$start_location
+            } else {
+                stand_beside_driver $buffer [lindex $lower 0]
+            }
             estimate_parasitics -placement
         }
         while {[clock_arrival $pin] < $register_mean - $::env(MACRO_CLOCK_TOLERANCE) && [llength $trims] < $::env(MACRO_CLOCK_TRIMS)} {
@@ -369,6 +386,7 @@ for {set pass 1} {$pass <= $::env(MACRO_CLOCK_PASSES)} {incr pass} {
             lassign [$input getAvgXY] found x y
             $delay setLocation [expr {int($x)}] [expr {int($y)}]
             $delay setPlacementStatus PLACED
+            stand_beside_driver $delay $net
             lappend trims [$delay getName]
             incr delay_buffers
             incr macro_trims
