@@ -299,7 +299,7 @@ proc clock_arrival {pin} {
 }
 
 # A macro's buffer that climbs, and each trim, stands beside the driver of the net it joins and drives the wire
-# out to the macro itself, so that the tap or branch net keeps its span. Left at their macros, nine buffers
+# out to the macro itself, so that the tap or branch net keeps its span. Left at their macros, six buffers
 # spread one band tap's net over 130 um and made its registers the latest of the block (runs/cts-8.rst).
 proc stand_beside_driver {inst net} {
     set driver [driver_of $net]
