@@ -9,17 +9,14 @@ on the register ring after ring reset. Ports, words and registers are
 specified in *Telde-RTX interface*, and the design in *Telde-RTX
 specification*.
 
-The figures below come from run signoff-10, ``make signoff`` of commit
-4fdaa28, unless a table or sentence names another source. The run took the
-placement of run signoff-9 and built the clock tree, the routing and the
-views again. Its sign-off verdict is SIGNOFF PASS, and its views are those
-of release 1.2, whose flow is that of commit 4fdaa28. Six of the project's
-own checks pass: the scan shift, the four-state reset check, the SLVT share,
-the layer RC table, the hand-off views and the stage margins. The clock
-insertion check fails at SS, where the latest register is clocked at 330.2
-ps, within the 350 ps limit and 0.2 ps over the stage budget of 330 ps, and
-the check stands open in the pending list, so the block is not signed off
-with every own check met.
+The figures below come from run signoff-12, ``make signoff`` of commit
+6e20488, unless a table or sentence names another source. Its sign-off
+verdict is SIGNOFF PASS, and its views are those of release 1.3, whose flow
+is that of commit 6e20488. All seven of the project's own checks pass: the
+scan shift, the four-state reset check, the SLVT share, the layer RC table,
+the hand-off views, the stage margins and the clock tree. The clock
+insertion check passes at SS, where the latest register is clocked at 322.9
+ps, within the 350 ps limit and the stage budget of 330 ps.
 
 Outline and orientation
 =======================
@@ -79,13 +76,13 @@ and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-of run signoff-10 and the kit's track pattern, and has not been tried in a
+of run signoff-12 and the kit's track pattern, and has not been tried in a
 chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-10's final database by
+The table gives the 482 signal pins of run signoff-12's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -191,18 +188,18 @@ whose arrival lies nearest the mean register arrival, with a
 BUFx2_ASAP7_75t_R driving each input and 5 fF on each output. The
 constraints ``telde_rtx_func.sdc`` and ``telde_rtx_shift.sdc`` hold the
 budgets and look the reference register up as they are read. In run
-signoff-10 the reference register of ``clk`` at SS is
-``u_regen.u_cpl_queue.store[0][18]$_DFFE_PP_/CLK``, whose clock arrives
-277.8 ps after the pin without derates, and that of ``ring_clk`` is
-``u_ring.u_port.busy_valid$_SDFFE_PP0P_/CLK``, at 148.2 ps. In ``shift``
-mode the reference register of ``clk`` is
-``u_timer.row_read[174]$_DFF_P_/CLK``. The hand-off constraints name these
-registers. At FF the constraints choose the register again, as sign-off
-does.
+signoff-12 the reference register of ``clk`` at SS is
+``u_pipe.c_state[295]$_DFF_P_/CLK``, whose clock arrives 277.9 ps after the
+pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.ring_out_data[13]$_SDFF_PP0_/CLK``, at 147.2 ps. In
+``shift`` mode the reference register of ``clk`` is
+``u_intake.ack_port_data[32]$_DFF_P_/CLK``. The hand-off constraints name
+these registers. At FF the constraints choose the register again, as
+sign-off does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-10 and its
+for these notes with OpenSTA on the final database of run signoff-12 and its
 final extraction, which is the SPEF of the hand-off views, with the
 constraints above, at SS and FF, outside the sign-off command. The sign-off
 extracts the layout again with its own via resistances, so its slacks can
@@ -223,81 +220,81 @@ compared.
    * - send request
      - west
      - 480
-     - 124.5
-     - 36.8
-     - ``send_req_data[46]``, ``send_req_data[0]``
+     - 120.7
+     - 38.8
+     - ``send_req_data[46]``, ``send_req_data[1]``
    * - grant
      - west
      - 480
-     - 139.0
-     - 44.9
+     - 138.0
+     - 45.1
      - ``grant_ready``, ``grant_data[0]``
    * - completion
      - west
      - 430
-     - 141.5
-     - 49.4
+     - 139.5
+     - 51.7
      - ``cpl_ready`` for both
    * - retransmit command
      - west
      - 540
-     - 100.5
-     - 45.6
+     - 84.8
+     - 46.2
      - ``rtx_ready``, ``rtx_data[55]``
    * - ACK event
      - east
      - 600
-     - 102.1
-     - 49.5
-     - ``ack_valid``, ``ack_data[11]``
+     - 99.7
+     - 40.5
+     - ``ack_valid``, ``ack_data[66]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,115.0
-     - 69.9
+     - 4,132.0
+     - 71.1
      - ``ring_in_valid``, ``ring_in_data[26]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,066.6
-     - 42.0
+     - 5,067.2
+     - 42.1
      - ``ring_out_data[4]``, ``ring_out_data[8]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 91.3
-     - 40.2
-     - ``scan_out[23]``, ``scan_out[0]``
+     - 108.3
+     - 40.6
+     - ``scan_out[23]``, ``scan_in[22]``
    * - ``rst_n``, ``ring_rst_n``
      - south
      - asynchronous
-     - 1,132.4
+     - 1,134.7
      - not checked
      - ``ring_rst_n``
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 3,059.8
-     - 15.2 (67.8 at SS)
+     - 3,022.3
+     - 16.6 (71.7 at SS)
      - ``scan_en``, ``ring_in_data[26]``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
 synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
-mode are on ``rtx_ready``, ``ack_valid`` and ``ack_data`` (100.5, 102.1 and
-120.8 ps at SS), and the smallest hold margins on ``send_req_data``,
-``grant_data`` and ``rtx_data`` (36.8, 44.9 and 45.6 ps at FF).
+mode are on ``rtx_ready``, ``ack_valid`` and ``send_req_data`` (84.8, 99.7
+and 120.7 ps at SS), and the smallest hold margins on ``send_req_data``,
+``ack_data`` and ``grant_data`` (38.8, 40.5 and 45.1 ps at FF).
 
 In ``shift`` mode the ring-domain registers take ``clk`` through the test
 clock multiplexer, and the ring inputs are timed against ``clk``. The flow's
 own constraints give the ring inputs ``clk``'s minimum input delay of 0, so
 the hold repair of the clock tree covers these paths, and they give no
 maximum delay, so no setup path arises at the functional period. The ring
-inputs meet hold in ``shift`` mode with 15.2 ps at FF and 67.8 ps at SS, and
-in ``func`` mode with 69.9 ps at FF. The smallest hold margin of any port in
-``shift`` mode is 15.2 ps at FF, on ``ring_in_data[26]``. The sign-off of
-run signoff-10 finds no hold miss in either mode at any corner.
+inputs meet hold in ``shift`` mode with 16.6 ps at FF and 71.7 ps at SS, and
+in ``func`` mode with 71.1 ps at FF. The smallest hold margin of any port in
+``shift`` mode is 16.6 ps at FF, on ``ring_in_data[26]``. The sign-off of
+run signoff-12 finds no hold miss in either mode at any corner.
 
 Outside the block the chip must meet the following.
 
@@ -308,8 +305,8 @@ Outside the block the chip must meet the following.
 * Each such path takes at least 0 ps from the same arrival. The hold slack
   above is what the block leaves for a clock offset the other way.
 * Inputs are driven with a slew at the pin no slower than that of
-  BUFx2_ASAP7_75t_R (35.9 ps at SS on a falling ``ack_valid`` in run
-  signoff-10), with which the block's side was timed. The hand-off timing
+  BUFx2_ASAP7_75t_R (35.3 ps at SS on a falling ``ack_valid`` in run
+  signoff-12), with which the block's side was timed. The hand-off timing
   models are written without a driving cell on the inputs, so they give each
   input's setup and hold as one value for a sharp edge at the pin, and the
   chip's analysis counts its own driver and wire up to the pin. Outputs were
@@ -333,7 +330,7 @@ chip's registers that face the ports at the arrival of the block's reference
 register, since the port budgets count from it. The figures assume a
 BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.2 ps at SS.
 
-.. list-table:: ``clk``, run signoff-10, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps and the stage budget of 330 ps at SS) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-12, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps and the stage budget of 330 ps at SS) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -344,47 +341,48 @@ BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.2 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 258.4 to 330.2, mean 278.0
-     - 266.6 to 304.4
-     - 330.2
-     - 71.8
-     - 226.1 to 310.7 rising, 245.3 to 331.1 falling
+     - 260.7 to 322.9, mean 278.5
+     - 254.7 to 301.7
+     - 322.9
+     - 68.3
+     - 228.4 to 303.4 rising, 243.0 to 324.1 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 179.6 to 246.7 rising, 191.7 to 263.4 falling
+     - 181.2 to 244.0 rising, 193.4 to 262.5 falling
    * - FF
-     - 168.7 to 219.1, mean 185.3
-     - 179.9 to 207.3
-     - 219.1
-     - 50.3
-     - 152.3 to 210.6 rising, 161.6 to 225.9 falling
+     - 170.0 to 219.8, mean 185.8
+     - 182.7 to 210.9
+     - 219.8
+     - 49.8
+     - 153.6 to 211.3 rising, 163.1 to 226.8 falling
 
-At SS the latest register, ``u_pipe.c_state[345]``, is clocked at 330.2 ps.
-That is within the 350 ps limit and 0.2 ps over the stage budget of 330 ps,
-which the check also holds at SS and reports as a miss. Each clock gate or
-group buffer drives its leaf buffers directly. The macros' clock pins are
-balanced against the registers in passes until none changes, and lie at
-266.6 to 304.4 ps at SS, inside the spread of the registers (258.4 to 330.2
-ps). Skew is within its limit at both corners. The load of the macro clock
-pins comes from the macros' typical-only views, so the macro clock figures,
-and the insertion and skew that a macro pin sets, are estimates. The chip's
-clock balancing must use the figures of the run whose views it takes. For
-the views of run signoff-10 the pin is a sink of 278.0 ps at SS and 185.3 ps
-at FF, the mean register arrival without derates. The skew inside the block
-reaches the chip only through the port timing, which includes it.
+At SS the latest register, ``u_pipe.c_state[345]``, is clocked at 322.9 ps,
+within the 350 ps limit and the stage budget of 330 ps that the check also
+holds at SS. Each clock gate or group buffer drives its leaf buffers
+directly. The macros' clock pins are balanced against the registers in
+passes until none changes, and lie at 254.7 to 301.7 ps at SS, against
+260.7 to 322.9 ps for the registers. The earliest macro pin sets the low end
+of the skew. Skew is within its limit at
+both corners. The load of the macro clock pins comes from the macros'
+typical-only views, so the macro clock figures, and the insertion and skew
+that a macro pin sets, are estimates. The chip's clock balancing must use
+the figures of the run whose views it takes. For the views of run signoff-12
+the pin is a sink of 278.5 ps at SS and 185.8 ps at FF, the mean register
+arrival without derates. The skew inside the block reaches the chip only
+through the port timing, which includes it.
 
 ``ring_clk`` (100 MHz) is asynchronous to ``clk``. It enters on M5 at x =
 42.972 um on the south edge and clocks the 177 ring-domain registers of the
 ring node through a tree of 25 buffers and inverters. Its insertion delay
 was measured for these notes with the project's clock insertion and skew
-check on the final database and extraction of run signoff-10. In ``shift``
+check on the final database and extraction of run signoff-12. In ``shift``
 mode the ring-domain registers take ``clk`` instead, through the test clock
 multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-10
+.. list-table:: ``ring_clk``, run signoff-12
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -393,17 +391,17 @@ multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 145.8 to 151.0, mean 148.2
-     - 5.2
-     - 105.4 to 121.0 rising, 111.7 to 134.9 falling
+     - 144.8 to 149.6, mean 147.3
+     - 4.8
+     - 105.1 to 120.3 rising, 111.4 to 134.2 falling
    * - TT
      - not measured
      - not measured
-     - 78.1 to 89.9 rising, 79.9 to 97.2 falling
+     - 77.8 to 89.2 rising, 79.7 to 96.5 falling
    * - FF
-     - 79.3 to 84.2, mean 81.7
-     - 4.9
-     - 62.7 to 72.7 rising, 62.9 to 77.3 falling
+     - 78.9 to 83.4, mean 81.3
+     - 4.5
+     - 62.5 to 72.1 rising, 62.7 to 76.6 falling
 
 Resets
 ======
@@ -527,7 +525,7 @@ flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-10 (the build's chain report, and the chain trace that the project's scan shift check uses)
+.. list-table:: chains of run signoff-12 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -545,9 +543,9 @@ and carries no test meaning.
      - 8,082 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-10 at 100 MHz and passed. In ``shift`` mode every
+netlist of run signoff-12 at 100 MHz and passed. In ``shift`` mode every
 port has a budget of 4,000 ps. The scan ports meet hold in ``shift`` mode,
-with 39.6 ps at FF and 83.4 ps at SS, and so do the ring inputs, as *Port
+with 39.1 ps at FF and 82.9 ps at SS, and so do the ring inputs, as *Port
 timing* describes.
 
 Power
@@ -558,7 +556,7 @@ and M9 mesh, and the chip grid connects to them there. Signals use M1 to M7
 only. The sign-off reports power at the typical corner (TT, 0.70 V, 25 C)
 only, from the activity of the testbench's workload run in ``func`` mode.
 
-The sign-off's total of 93.56 mW counts each macro twice. Every macro
+The sign-off's total of 93.59 mW counts each macro twice. Every macro
 instance is given its power from its Liberty view, like every other cell,
 and the sign-off then adds to it the macro power that the specification
 gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
@@ -566,7 +564,7 @@ gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
 macros. The table splits the total with the sign-off's power of each
 instance.
 
-.. list-table:: Power of one instance at TT, run signoff-10, sign-off power on the workload run
+.. list-table:: Power of one instance at TT, run signoff-12, sign-off power on the workload run
    :header-rows: 1
    :widths: 44 16 40
 
@@ -574,8 +572,8 @@ instance.
      - power (mW)
      - note
    * - standard cells
-     - 19.45
-     - clock tree 6.97, registers 5.58, other logic 6.90
+     - 19.48
+     - clock tree 6.99, registers 5.58, other logic 6.91
    * - 16 macros, from their Liberty views
      - 44.71
      - 4 x 256x256 9.53, 8 x 256x128 18.99, 1 x 64x256 2.38, 3 x 64x64 13.81
@@ -583,19 +581,19 @@ instance.
      - 29.40
      - counted a second time
    * - sign-off total
-     - 93.56
+     - 93.59
      - about 134 mA from 0.70 V
 
-With each macro counted once, the block takes 64.16 mW with the macros'
-Liberty power or 48.85 mW with the specification's figures. The chip's power
+With each macro counted once, the block takes 64.19 mW with the macros'
+Liberty power or 48.88 mW with the specification's figures. The chip's power
 budget should take one of these, chosen by the SRAMs that replace the
 abstract macros. Every figure with a macro in it rests on the typical-only
 SRAM views or the specification's estimates, and is an estimate. Power at SS
 and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-10 computed it at TT with
-the total of 93.56 mW, so with each macro counted twice, and with ideal
+from its own M9 pins. The sign-off of run signoff-12 computed it at TT with
+the total of 93.59 mW, so with each macro counted twice, and with ideal
 supplies on all 14 M9 stripes of each rail.
 
 .. list-table::
@@ -706,7 +704,7 @@ models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-10 the target took 248 s with four threads,
+On the database of run signoff-12 the target took 244 s with four threads,
 beside other runs, and every view was read back. ``make handoff-bad-input``
 gives the read-back a SPEF cut off after half of its nets, which it must
 refuse. On a copy of the views of run signoff-5 it refused a SPEF with

@@ -505,3 +505,35 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,203 (sign-off)
      - :doc:`signoff-11`
+   * - rcfit-4 (signoff-10's databases)
+     - layer table fitted to signoff-10; placement steps from its floorplan
+       with the new table, 3 threads
+     - +120.1 after placement (+123.0 with the table in use)
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`rcfit-4`
+   * - cts-8
+     - macro clock buffers and trims beside their net's driver, trees to
+       balancing only on signoff-10's placement; wide trunk wires routed
+       from signoff-10's tree
+     - not timed
+     - not timed
+     - not timed
+     - none (wide-wire trial)
+     - 0 router markers (wide-wire trial); deck not run
+     - not measured
+     - :doc:`cts-8`
+   * - signoff-12 (6e20488)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone (SIGNOFF
+       PASS; all seven own checks pass)
+     - +123.0 at placement, +75.4 after the tree, +70.4 at global route,
+       +33.4 routed (flow's extraction), +41.3 at sign-off
+     - 0.0
+     - pass, +15.6 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,224 (sign-off)
+     - :doc:`signoff-12`
