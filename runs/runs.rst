@@ -537,3 +537,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,224 (sign-off)
      - :doc:`signoff-12`
+   * - signoff-13 (d722563, release 1.3)
+     - plain ``make signoff`` from a clean clone (SIGNOFF PASS, 29 passed
+       with the record; all seven own checks pass)
+     - as signoff-12, whose final DEF and netlist it repeats byte for byte
+     - 0.0
+     - pass, +15.6 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,224 (sign-off)
+     - :doc:`signoff-13`

@@ -90,6 +90,10 @@ is optimistic (runs/rcfit-2.rst, runs/rcfit-3.rst); in signoff-10 it was
 Not checked
 ===========
 
-The layer RC check passed with 0.9 ps to spare under its 30 ps limit, and
-the cause of the 7.7 ps larger distance than signoff-10's, on the same RTL
-and table, was not traced. Power was computed at TT only.
+The layer RC check passed with 0.9 ps to spare under its 30 ps limit. Its
+distance is 7.7 ps larger than signoff-10's, on the same RTL and table. At
+sign-off the worst path now starts at ``u_pipe.c_state[107]``, a register
+under the band's ``clock_tap_39``, whose clock arrives 23.8 ps earlier than
+that of signoff-10's start register ``u_pipe.c_state[155]``. Its data path
+crosses from the band to the loop's x stage and is 34.7 ps longer. How the
+two runs' repairs left this path was not traced. Power was computed at TT only.

@@ -10,7 +10,7 @@ The specification is in doc/spec.rst, the ports and registers in doc/interface.r
 
 The block is signed off when one `make signoff` run gives SIGNOFF PASS and every one of the project's own checks passes in that run.
 
-The release's figures come from run signoff-12 (runs/signoff-12.rst), `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 6e20488 with an empty build folder, which wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed) and all seven own checks passed. The clock-tree check, open in release 1.2 at 330.2 ps, passes at 322.9 ps against the plan's 330 ps stage budget, since macro clock buffers that climb the tree now stand beside their net's driver (runs/cts-8.rst). Release 1.3 is the commit that holds this record; its verdict is that of a plain `make signoff` of it from a clean clone, run signoff-13, which the next commit records. Release 1.2 (commit 2060b35, runs signoff-10 and signoff-11) gave SIGNOFF PASS with the clock-tree check open, and release 1.1 (commit 280744a, run signoff-8) SIGNOFF PASS with three own checks not met.
+The release's figures come from run signoff-12 (runs/signoff-12.rst), `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 6e20488 with an empty build folder, which wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed) and all seven own checks passed. The clock-tree check, open in release 1.2 at 330.2 ps, passes at 322.9 ps against the plan's 330 ps stage budget, since macro clock buffers that climb the tree now stand beside their net's driver (runs/cts-8.rst). Release 1.3 is commit d722563, which holds this record. Its verdict is that of run signoff-13 (runs/signoff-13.rst), a plain `make signoff` of it from a clean clone with an empty build folder: **SIGNOFF PASS** (29 passed, the record included) and all seven own checks passed, with the final DEF and netlist of signoff-12 byte for byte. The block is signed off at its targets. Release 1.2 (commit 2060b35, runs signoff-10 and signoff-11) gave SIGNOFF PASS with the clock-tree check open, and release 1.1 (commit 280744a, run signoff-8) SIGNOFF PASS with three own checks not met.
 
 Each row names the run and the commit that gave its figure. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
 
