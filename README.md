@@ -16,7 +16,7 @@ Each row names the run and the commit that gave its figure. Figures that involve
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, every own check passing | SIGNOFF PASS, 28 passed; own checks 7 of 7 pass | run signoff-12, commit 6e20488 |
+| sign-off verdict | SIGNOFF PASS, every own check passing | SIGNOFF PASS, 28 passed; own checks 7 of 7 pass (29 passed with the record, 7 of 7, in the release run) | run signoff-12, commit 6e20488; run signoff-13, commit d722563 |
 | core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns), sign-off setup slack 0 | +41.3 ps (`u_pipe.c_state[107]` to `u_pipe.x_state[57]`); both modes, every corner pass | run signoff-12 |
 | hold at sign-off, every mode and corner | 0 | pass in both modes at every corner (+15.6 ps at FF, `u_pipe.x_state[172]` to `u_pipe.w1_state[172]`) | run signoff-12 |
 | setup margin after placement (own stage-margins check) | 120 ps | +123.0 ps | run signoff-12 |
