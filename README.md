@@ -87,7 +87,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 13 minutes 38 seconds from a clean clone with an empty HOME at commit e33a686, beside a full run of the flow.
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 14 minutes 12 seconds from a clean clone with an empty HOME at the release commit d722563. Later commits change only records and the README.
 
 | target | what it builds |
 |---|---|
