@@ -362,7 +362,11 @@ macros. Fields not listed are zero.
    * - 60:58
      - WR count
      - 0 to 4 outstanding WRs
-   * - 127:61
+   * - 61
+     - timer pending
+     - the QP's timer was armed and the timer event of that arming has not
+       yet been processed
+   * - 127:62
      - zero
      -
 
@@ -440,15 +444,18 @@ stated in *Telde-RTX interface*, section *Grant*.
      - GRANTED
      - first PSN = next. The record {WR id, next, c} is written to slot
        (head + count) mod 4, WR count rises by 1 and next rises by c. If base
-       equalled next before the send, the QP's timer is armed and progress is
-       cleared.
+       equalled next before the send and timer pending is 0, the QP's timer is
+       armed and progress is cleared. If base equalled next and timer pending
+       is 1, the timer is not armed and progress = 1, so the timer event still
+       owed to the QP only re-arms.
    * - OPEN
      - always
      - GRANTED
      - Outstanding WRs, if any, are first completed in one completion with
        status FLUSHED. Then state = OPEN, base = next = initial PSN, retry
        count, progress, mark, WR head and WR count are 0 and the bitmap is
-       cleared.
+       cleared. Timer pending is kept, since a timer event may still be owed
+       to the QP.
    * - CLOSE
      - state is CLOSED
      - NOT_OPEN
@@ -524,6 +531,12 @@ Timer events
    * - otherwise
      - retry count rises by 1, mark = 1, a run starts at base and the timer
        is re-armed.
+
+Every timer event sets timer pending to 1 when it re-arms the timer and to 0
+otherwise. A send arms the timer only while timer pending is 0, and only a
+timer event re-arms it, so a QP has at most one arming or deadline at a time
+and every timer event comes from the QP's latest arming. Where a send finds a
+timer event still owed, it sets progress instead, and that event re-arms.
 
 The retry limit is the RETRY_LIMIT register. The comparison uses the
 incremented count before it is stored, so a limit of 15 takes effect although
@@ -602,17 +615,20 @@ counter ``now`` advances every TICK_DIV + 1 clk cycles. Arming writes nothing
 in the deadline memory. It only sets the QP's arm bit.
 
 The scan visits rows in order, reading a row in one cycle and writing it back
-in the next, so each row (QPs 16r to 16r+15) is visited every 128 cycles. At
-a visit each entry is updated as follows.
+in the next, so each row (QPs 16r to 16r+15) is visited every 128 cycles. The
+read cycle takes the row's arm bits and the value of ``now``, and the visit
+updates each entry against that value of ``now`` (call it n), however long the
+visit then waits for the fire mask.
 
-* An armed entry gets deadline = now + TIMEOUT and valid = 1, and its arm bit
+* An armed entry gets deadline = n + TIMEOUT and valid = 1, and its arm bit
   is cleared.
-* Otherwise, a valid entry with (now - deadline) mod 2^15 < 2^14 has expired.
+* Otherwise, a valid entry with (n - deadline) mod 2^15 < 2^14 has expired.
   It is made invalid and its QP joins the 16-bit fire mask.
 
 The write clears only the arm bits that the read used, so an arm bit set
 after the read, including one set in the row's write cycle, survives to the
-next visit. The fire mask issues one timer event a cycle into the timer event
+next visit. Because a QP is armed only while no timer event is owed to it
+(section *Timer events*), an armed entry is never valid when it is visited. The fire mask issues one timer event a cycle into the timer event
 queue while the queue accepts it, and the scan waits while the mask is not
 empty.
 
@@ -621,8 +637,10 @@ the timer no sooner than T after its last progress and no later than 2T plus
 four sweeps (512 clk cycles), not counting time that the scan or the timer
 event waits for the queue. Each arming can wait up to one sweep to be taken
 and up to one sweep to be seen expired, and a timer event that finds
-progress set only re-arms. Because ``now`` runs freely, a deadline can fall
-up to one tick early.
+progress set only re-arms. A send to an idle QP counts as progress here: the
+timer is armed by it, or the timer event still owed finds progress set and
+re-arms. Because ``now`` runs freely, a deadline can fall up to one tick
+early.
 
 The expiry test looks back 2^14 ticks, so TIMEOUT must not exceed 16,384. A
 larger value expires at the first visit after arming. For the same reason, a

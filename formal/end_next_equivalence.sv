@@ -2,7 +2,7 @@ module end_next_equivalence #(
   parameter WINDOW_DEPTH = 128,
   parameter WINDOW_INVARIANT = 1
 ) (
-  input  [60:0]             context_in,
+  input  [61:0]             context_in,
   input  [WINDOW_DEPTH-1:0] bitmap_in,
   input  [WINDOW_DEPTH-1:0] base_thermometer,
   input  [WINDOW_DEPTH-1:0] next_thermometer,
@@ -29,7 +29,7 @@ module end_next_equivalence #(
   input  [3:0]              retry_limit
 );
 
-  wire [60:0]             design_context_out;
+  wire [61:0]             design_context_out;
   wire [WINDOW_DEPTH-1:0] design_bitmap_out;
   wire [WINDOW_DEPTH-1:0] design_base_thermometer_out;
   wire [WINDOW_DEPTH-1:0] design_next_thermometer_out;
@@ -47,7 +47,7 @@ module end_next_equivalence #(
   wire                    design_arm_valid;
   wire                    design_timeout_hit;
 
-  wire [60:0]             mutant_context_out;
+  wire [61:0]             mutant_context_out;
   wire [WINDOW_DEPTH-1:0] mutant_bitmap_out;
   wire [WINDOW_DEPTH-1:0] mutant_base_thermometer_out;
   wire [WINDOW_DEPTH-1:0] mutant_next_thermometer_out;
@@ -112,13 +112,13 @@ module end_next_equivalence #(
     .timeout_hit(mutant_timeout_hit)
   );
 
-  wire [3*WINDOW_DEPTH+358:0] design_outputs = {design_context_out, design_bitmap_out, design_base_thermometer_out,
+  wire [3*WINDOW_DEPTH+359:0] design_outputs = {design_context_out, design_bitmap_out, design_base_thermometer_out,
                                                 design_next_thermometer_out, design_records_out, design_write_enable,
                                                 design_grant_valid, design_grant_data, design_cpl_valid,
                                                 design_cpl_status, design_cpl_count, design_cpl_slot,
                                                 design_run_valid, design_run_start, design_post_fatal,
                                                 design_arm_valid, design_timeout_hit};
-  wire [3*WINDOW_DEPTH+358:0] mutant_outputs = {mutant_context_out, mutant_bitmap_out, mutant_base_thermometer_out,
+  wire [3*WINDOW_DEPTH+359:0] mutant_outputs = {mutant_context_out, mutant_bitmap_out, mutant_base_thermometer_out,
                                                 mutant_next_thermometer_out, mutant_records_out, mutant_write_enable,
                                                 mutant_grant_valid, mutant_grant_data, mutant_cpl_valid,
                                                 mutant_cpl_status, mutant_cpl_count, mutant_cpl_slot,

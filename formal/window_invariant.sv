@@ -4,7 +4,7 @@ module window_invariant #(
   parameter BITMAP_BOUND = 1,
   parameter EVENT_CASE = 0
 ) (
-  input  [60:0]             context_in,
+  input  [61:0]             context_in,
   input  [WINDOW_DEPTH-1:0] bitmap_in,
   input  [191:0]            records_in,
   input  [3:0]              event_kind,
@@ -117,7 +117,7 @@ module window_invariant #(
   wire [W-1:0] end_one_hot = end_thermometer & ~{end_thermometer[W-2:0], 1'b0};
 
   // execute stage
-  wire [60:0]  context_out;
+  wire [61:0]  context_out;
   wire [W-1:0] bitmap_out;
   wire [W-1:0] base_thermometer_out;
   wire [W-1:0] next_thermometer_out;

@@ -44,9 +44,9 @@ module context_pipeline #(
 
   localparam W = WINDOW_DEPTH;
   localparam LOG_DEPTH = (WINDOW_DEPTH == 64) ? 6 : 7;
-  localparam BITMAP_LOW = 61;
-  localparam RECORDS_LOW = 61 + W;
-  localparam STATE_WIDTH = 253 + W;
+  localparam BITMAP_LOW = 62;
+  localparam RECORDS_LOW = 62 + W;
+  localparam STATE_WIDTH = 254 + W;
   localparam SELECT_GROUPS = (STATE_WIDTH + 2*W + 15) / 16;
 
   // a depth other than 64 or 128 instantiates a module that does not exist
@@ -114,7 +114,7 @@ module context_pipeline #(
       // without the issue decision
       wire [7:0]             write_row = w1_here ? w1_row : buffer_row;
       wire [STATE_WIDTH-1:0] write_state = w1_here ? w1_state : buffer_state;
-      wire [127:0]           ctx_word = write_state[60:0];
+      wire [127:0]           ctx_word = write_state[61:0];
       wire [127:0]           bmp_word = write_state[BITMAP_LOW +: W];
       wire [255:0]           wr_word;
 
@@ -420,7 +420,7 @@ module context_pipeline #(
     for (bank = 0; bank < 4; bank = bank + 1) begin : bank_select
       wire [STATE_WIDTH-1:0] read_state;
 
-      assign read_state[60:0] = ctx_read_data[128*bank +: 61];
+      assign read_state[61:0] = ctx_read_data[128*bank +: 62];
       assign read_state[BITMAP_LOW +: W] = bmp_read_data[128*bank +: W];
 
       for (slot = 0; slot < 4; slot = slot + 1) begin : record_field
@@ -562,7 +562,7 @@ module context_pipeline #(
   wire [W-1:0] c_end_one_hot = c_end_thermometer & ~{c_end_thermometer[W-2:0], 1'b0};
 
   // execute
-  wire [60:0]  exec_context;
+  wire [61:0]  exec_context;
   wire [W-1:0] exec_bitmap;
   wire [W-1:0] exec_base_thermometer;
   wire [W-1:0] exec_next_thermometer;
@@ -583,7 +583,7 @@ module context_pipeline #(
   sack_window #(
     .WINDOW_DEPTH(W)
   ) u_exec (
-    .context_in(operand[60:0]),
+    .context_in(operand[61:0]),
     .bitmap_in(operand[BITMAP_LOW +: W]),
     .base_thermometer(operand_base_thermometer),
     .next_thermometer(operand_next_thermometer),

@@ -1,7 +1,7 @@
 module sack_window #(
   parameter WINDOW_DEPTH = 128
 ) (
-  input  [60:0]               context_in,
+  input  [61:0]               context_in,
   input  [WINDOW_DEPTH-1:0]   bitmap_in,
   input  [WINDOW_DEPTH-1:0]   base_thermometer,
   input  [WINDOW_DEPTH-1:0]   next_thermometer,
@@ -26,7 +26,7 @@ module sack_window #(
   input                       first_at_or_before_psn,
   input                       psn_before_end,
   input  [3:0]                retry_limit,
-  output [60:0]               context_out,
+  output [61:0]               context_out,
   output [WINDOW_DEPTH-1:0]   bitmap_out,
   output [WINDOW_DEPTH-1:0]   base_thermometer_out,
   output [WINDOW_DEPTH-1:0]   next_thermometer_out,
@@ -69,6 +69,7 @@ module sack_window #(
   wire        mark = context_in[55];
   wire [1:0]  head = context_in[57:56];
   wire [2:0]  count = context_in[60:58];
+  wire        timer_pending = context_in[61];
 
   wire is_open = (state == 2'd1);
   wire is_closed = (state == 2'd0);
@@ -468,6 +469,7 @@ module sack_window #(
   reg [3:0]  retry_out;
   reg        progress_out;
   reg        mark_out;
+  reg        pending_out;
   reg [1:0]  head_out;
   reg [2:0]  count_out;
   reg [W-1:0] bitmap_result;
@@ -481,6 +483,7 @@ module sack_window #(
     retry_out = retry;
     progress_out = progress;
     mark_out = mark;
+    pending_out = timer_pending;
     head_out = head;
     count_out = count;
     bitmap_result = bitmap_in;
@@ -525,12 +528,19 @@ module sack_window #(
       next_out = next_psn + event_count;
       next_thermometer_result = sent_next_thermometer;
       count_out = count + 3'd1;
+      // a send to an idle QP arms the timer, unless a deadline of the QP's is still to fire: that deadline's
+      // timer event then finds progress set and only re-arms
       if (window_empty)
-        progress_out = 1'b0;
+        progress_out = timer_pending;
     end
 
-    if (kind_timer)
+    if (kind_timer) begin
       progress_out = 1'b0;
+      pending_out = 1'b0;
+    end
+
+    if (arm_valid)
+      pending_out = 1'b1;
 
     if (timer_expired)
       retry_out = retry_raised[3:0];
@@ -539,7 +549,7 @@ module sack_window #(
       mark_out = 1'b1;
   end
 
-  assign context_out = {count_out, head_out, mark_out, progress_out, retry_out, next_out, base_out, state_out};
+  assign context_out = {pending_out, count_out, head_out, mark_out, progress_out, retry_out, next_out, base_out, state_out};
   assign bitmap_out = bitmap_result;
   assign base_thermometer_out = base_thermometer_result;
   assign next_thermometer_out = next_thermometer_result;
@@ -615,7 +625,7 @@ module sack_window #(
   // regeneration posts the fatal continuation with this PSN, and no outstanding WR holds next PSN
   assign run_start = (kind_nak | kind_sack) ? acked_base : (kind_resume ? event_psn : (kind_fatal_nak ? next_psn : base));
   assign post_fatal = kind_fatal_nak & is_open;
-  assign arm_valid = (send_granted & window_empty) | (timer_active & ~retry_exhausted);
+  assign arm_valid = (send_granted & window_empty & ~timer_pending) | (timer_active & ~retry_exhausted);
   assign timeout_hit = timer_expired;
 
 endmodule

@@ -95,9 +95,16 @@ module timer_scan (
         end
     end
 
+    // a row is judged against now as it stood in the cycle of its read, the cycle whose arm bits it takes,
+    // however long its visit then waits for the fire mask
+    reg  [14:0] read_now;
+    reg  [14:0] read_deadline;
+
     always @(posedge clk) begin
         if (memory_read) begin
             read_row <= scan_row;
+            read_now <= now;
+            read_deadline <= armed_deadline;
         end
         if (visit) begin
             visit_row <= read_row;
@@ -140,18 +147,18 @@ module timer_scan (
 
             assign stored = row_read[16 * entry + 15 : 16 * entry];
 
-            // now - deadline as now + ~deadline + 1, of which only the top bit is needed
+            // read_now - deadline as read_now + ~deadline + 1, of which only the top bit is needed
             prefix_scan #(
                 .WIDTH (14)
             ) u_age (
-                .generate_in  ({now[13:1] & ~stored[13:1], now[0] | ~stored[0]}),
-                .propagate_in (now[13:0] | ~stored[13:0]),
+                .generate_in  ({read_now[13:1] & ~stored[13:1], read_now[0] | ~stored[0]}),
+                .propagate_in (read_now[13:0] | ~stored[13:0]),
                 .carry_out    (carry)
             );
 
-            assign expired = stored[15] & ~(now[14] ^ ~stored[14] ^ carry[13]);
+            assign expired = stored[15] & ~(read_now[14] ^ ~stored[14] ^ carry[13]);
             assign row_fires[entry] = ~arm_snapshot[entry] & expired;
-            assign row_next[16 * entry + 15 : 16 * entry] = arm_snapshot[entry] ? {1'b1, armed_deadline} : (expired ? 16'd0 : stored);
+            assign row_next[16 * entry + 15 : 16 * entry] = arm_snapshot[entry] ? {1'b1, read_deadline} : (expired ? 16'd0 : stored);
         end
     endgenerate
 
