@@ -426,8 +426,10 @@ A reset from power-up runs as follows.
    clears its bank macros and deadline memory, which takes 256 ``clk``
    cycles. ``send_req_ready`` and ``ack_ready`` stay low until then, and
    ``grant_valid``, ``cpl_valid`` and ``rtx_valid`` stay low.
-#. Number the ring with an ENUM packet from the ring master. Until then the
-   node is unnumbered and only forwards traffic.
+#. Number the ring with an ENUM packet from the ring master, whose header
+   reaches the node at or after the third ``ring_clk`` edge that samples
+   ``ring_rst_n`` high. Until then the node is unnumbered and only forwards
+   traffic.
 #. Open each QP before use, since every QP is CLOSED after ``rst_n``. The
    engine is enabled from reset (CONTROL is 1), so no register write is
    needed before traffic.

@@ -644,8 +644,10 @@ Requests that meet
    * - a ring packet for another node while the node inserts a response
      - delayed in the insertion buffer, never dropped
    * - ``rst_n`` during a ring access
-     - the access ends with status ERROR. Every register returns to its
-       reset value, whether or not a write had reached it.
+     - the access ends with status ERROR. An access that the clk side
+       completed before ``rst_n`` acted there may still be answered with its
+       own status. Every register returns to its reset value, whether or not
+       a write had reached it.
    * - ``ring_rst_n`` during a ring access
      - no response is sent. A write that had reached the clk domain stays
        written, and one that had not is not performed. The clk side never
@@ -679,7 +681,10 @@ Minimum reset lengths and the internal effect of each reset are given in
    * - ``ring_out_valid``
      - normal. Ring traffic is forwarded, and accesses to the node end with
        ERROR.
-     - low. ``ring_in`` is ignored.
+     - low from the third ``ring_clk`` edge after ``ring_rst_n`` falls.
+       ``ring_in`` is ignored from that edge through the second edge that
+       samples ``ring_rst_n`` high, and a packet whose header arrives at that
+       edge is dropped whole.
 
 The reset is synchronized by two clk flip-flops, so both input ports can
 still take a word at the first two clk edges after ``rst_n`` falls, and

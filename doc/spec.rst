@@ -952,7 +952,8 @@ therefore acts only while its clock runs.
        to 0.
      - The node keeps its node number and forwards traffic. A pending
        access, and an access that arrives during the reset, ends with status
-       ERROR.
+       ERROR. An access that the clk side completed before ``rst_n`` acted
+       there may still be answered with its own status.
    * - ``ring_rst_n`` alone
      - Untouched. State and configuration are kept and events continue.
      - The node becomes unnumbered with nothing pending and
