@@ -102,7 +102,8 @@ module timer_write_equivalence (
             assert (design_control == mutant_control);
             assert (u_design.row_write == u_mutant.row_write);
             if (u_design.read_pending | u_design.row_full)
-                assert ({u_design.read_row, u_design.arm_snapshot} == {u_mutant.read_row, u_mutant.arm_snapshot});
+                assert ({u_design.read_row, u_design.arm_snapshot, u_design.read_now, u_design.read_deadline}
+                        == {u_mutant.read_row, u_mutant.arm_snapshot, u_mutant.read_now, u_mutant.read_deadline});
             if (u_design.row_full)
                 assert (u_design.row_read == u_mutant.row_read);
             if (u_design.read_pending)
