@@ -74,6 +74,8 @@
       "+test=hazard",
       "+test=queue",
       "+test=timer",
+      "+test=timer_hold",
+      "+test=timer_rearm",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

@@ -79,6 +79,7 @@ package telde_rtx_model_pkg;
     logic mark;
     logic [1:0] head;
     logic [2:0] count;
+    logic timer_pending;
     wr_record_t [WR_SLOTS-1:0] wr;
     logic [WINDOW-1:0] bitmap;
   } qp_context_t;
@@ -197,8 +198,9 @@ package telde_rtx_model_pkg;
 
   function automatic string context_text(qp_context_t qp_context);
     string text;
-    text = $sformatf("state %0d base %0d next %0d retry %0d progress %0d mark %0d head %0d count %0d", qp_context.state,
-                     qp_context.base, qp_context.next, qp_context.retry, qp_context.progress, qp_context.mark, qp_context.head, qp_context.count);
+    text = $sformatf("state %0d base %0d next %0d retry %0d progress %0d mark %0d head %0d count %0d pending %0d",
+                     qp_context.state, qp_context.base, qp_context.next, qp_context.retry, qp_context.progress, qp_context.mark,
+                     qp_context.head, qp_context.count, qp_context.timer_pending);
     for (int i = 0; i < qp_context.count; i++) begin
       wr_record_t record;
       record = qp_context.wr[(qp_context.head + i) % WR_SLOTS];
@@ -311,9 +313,12 @@ package telde_rtx_model_pkg;
           result.grant = grant_word(GRANTED, qp, wr_id, qp_context.next, count, opcode);
           qp_context.wr[(qp_context.head + qp_context.count) % WR_SLOTS] = '{id: wr_id, first: qp_context.next, count: count};
           qp_context.count = qp_context.count + 1;
-          if (qp_context.base == qp_context.next) begin
+          // a timer event still owed to the QP finds progress set and re-arms in place of this send
+          if (qp_context.base == qp_context.next && qp_context.timer_pending) qp_context.progress = 1;
+          else if (qp_context.base == qp_context.next) begin
             result.armed = 1;
             qp_context.progress = 0;
+            qp_context.timer_pending = 1;
           end
           qp_context.next = qp_context.next + {16'd0, count};
         end
@@ -330,6 +335,7 @@ package telde_rtx_model_pkg;
         qp_context.head = 0;
         qp_context.count = 0;
         qp_context.bitmap = '0;
+        // timer pending is kept, since a timer event may still be owed
       end
       OP_CLOSE: begin
         if (qp_context.state == QP_CLOSED) result.grant = grant_word(NOT_OPEN, qp, wr_id, reported, count, opcode);
@@ -421,12 +427,14 @@ package telde_rtx_model_pkg;
                                       output event_result_t result);
     logic [4:0] retry;
     result = '0;
+    qp_context.timer_pending = 0;
     if (qp_context.state != QP_OPEN || qp_context.base == qp_context.next) begin
       qp_context.progress = 0;
       return;
     end
     if (qp_context.progress) begin
       qp_context.progress = 0;
+      qp_context.timer_pending = 1;
       result.armed = 1;
       return;
     end
@@ -440,6 +448,7 @@ package telde_rtx_model_pkg;
     end
     qp_context.retry = retry[3:0];
     start_run(qp_context, qp, qp_context.base, result);
+    qp_context.timer_pending = 1;
     result.armed = 1;
   endfunction
 

@@ -7,8 +7,6 @@ package telde_rtx_scoreboard_pkg;
   localparam int REORDER_CYCLES = 3;
   localparam int WORLD_LIMIT = 65536;
   localparam int HOLD_CYCLES = 16;
-  // an arm bit is set no later than this many cycles before an output of its step is taken
-  localparam int ARM_MARGIN_CYCLES = 2;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint LONG_AGO = -64'sd1;
 
@@ -18,15 +16,13 @@ package telde_rtx_scoreboard_pkg;
     logic [31:0] cycle;
   } input_event_t;
 
-  // An arming whose deadline may still fire, with the outputs still owed on each stream that were formed before it.
-  // Its step was processed before armed_by, known once the output of each stream at index from, which is of that
-  // step or a later one, or an output after it has been taken.
+  // the arming of the timer event owed to a QP, with the outputs still owed on each stream that were formed before it
   typedef struct {
     longint cycle;
     int owed[3];
-    int from[3];
-    longint armed_by;
   } deadline_t;
+
+  localparam deadline_t NO_DEADLINE = '{cycle: NEVER, owed: '{0, 0, 0}};
 
   // an owed output, with the same bound on the step that formed it
   typedef struct {
@@ -49,11 +45,11 @@ package telde_rtx_scoreboard_pkg;
     formed_t formed[$];
     int timeouts;
 
-    // Lower bounds of the cycles in which the latest step and the armings whose deadlines may still fire were
-    // processed, oldest arming first. A world takes each step in the first cycle that allows it, which is never
-    // after the engine processed it.
+    // Lower bounds of the cycles in which the latest step and the arming of the owed timer event were processed.
+    // A world takes each step in the first cycle that allows it, which is never after the engine processed it. A
+    // QP is armed only while no timer event is owed to it, so a deadline is live exactly while timer pending is set.
     longint processed;
-    deadline_t deadlines[$];
+    deadline_t deadline = NO_DEADLINE;
 
     // Set membership. Every step possible up to cycle since is in the set, and a world waiting in the work
     // list of an expansion is queued.
@@ -74,14 +70,14 @@ package telde_rtx_scoreboard_pkg;
       twin.formed = formed;
       twin.timeouts = timeouts;
       twin.processed = processed;
-      twin.deadlines = deadlines;
+      twin.deadline = deadline;
       return twin;
     endfunction
 
     // Every world of a QP holds the same inputs, so the count left on each source names the ones not yet processed.
     // The cycles are left out, because the ports do not show them.
     function void describe();
-      shape = $sformatf("%h|%0d|%0d|%0d|%0d|", qp_context, timeouts, sends.size(), acks.size(), deadlines.size());
+      shape = $sformatf("%h|%0d|%0d|%0d|", qp_context, timeouts, sends.size(), acks.size());
       foreach (pending[i]) shape = {shape, $sformatf("p%h", pending[i])};
       foreach (grants[i]) shape = {shape, $sformatf("g%h", grants[i])};
       foreach (completions[i]) shape = {shape, $sformatf("c%h", completions[i])};
@@ -117,31 +113,15 @@ package telde_rtx_scoreboard_pkg;
             j++;
           end
       end
-      foreach (deadlines[i]) begin
-        deadline_t mine;
-        deadline_t theirs;
-        mine = deadlines[i];
-        theirs = other.deadlines[i];
-        if (theirs.cycle < mine.cycle) begin
-          mine.cycle = theirs.cycle;
-          weakened = 1;
-        end
-        if (theirs.armed_by > mine.armed_by) begin
-          mine.armed_by = theirs.armed_by;
-          weakened = 1;
-        end
-        for (int stream = 0; stream < 3; stream++) begin
-          if (theirs.owed[stream] < mine.owed[stream]) begin
-            mine.owed[stream] = theirs.owed[stream];
-            weakened = 1;
-          end
-          if (theirs.from[stream] > mine.from[stream]) begin
-            mine.from[stream] = theirs.from[stream];
-            weakened = 1;
-          end
-        end
-        deadlines[i] = mine;
+      if (other.deadline.cycle < deadline.cycle) begin
+        deadline.cycle = other.deadline.cycle;
+        weakened = 1;
       end
+      for (int stream = 0; stream < 3; stream++)
+        if (other.deadline.owed[stream] < deadline.owed[stream]) begin
+          deadline.owed[stream] = other.deadline.owed[stream];
+          weakened = 1;
+        end
       return weakened;
     endfunction
 
@@ -169,13 +149,9 @@ package telde_rtx_scoreboard_pkg;
       return acks.size() != 0 && (sends.size() == 0 || longint'(sends[0].cycle) + REORDER_CYCLES >= longint'(acks[0].cycle));
     endfunction
 
-    // An arming sets the arm bit, and the scan's next visit of the row turns it into a deadline that replaces the
-    // one before. The visits are not seen, so every deadline stays live until a timer event is processed. Two
-    // armings in one cycle share their arm bit.
-    function void arm(int from[3]);
-      if (deadlines.size() != 0 && deadlines[$].cycle == processed) return;
-      deadlines.push_back('{cycle: processed, owed: '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())},
-                            from: from, armed_by: NEVER});
+    // The model arms only while no timer event is owed, so an arming never meets a live deadline.
+    function void arm();
+      deadline = '{cycle: processed, owed: '{int'(grants.size()), int'(completions.size()), int'(retransmits.size())}};
     endfunction
 
     // the first output owed on a stream was formed by a step processed before bound
@@ -191,11 +167,10 @@ package telde_rtx_scoreboard_pkg;
       if (!waiting(stream)) return 0;
       moved = 0;
       if (processed < bound) processed = bound;
-      foreach (deadlines[i])
-        if (deadlines[i].owed[stream] != 0 && deadlines[i].cycle < bound) begin
-          deadlines[i].cycle = bound;
-          moved = 1;
-        end
+      if (deadline.cycle != NEVER && deadline.owed[stream] != 0 && deadline.cycle < bound) begin
+        deadline.cycle = bound;
+        moved = 1;
+      end
       return moved;
     endfunction
 
@@ -215,7 +190,7 @@ package telde_rtx_scoreboard_pkg;
         formed.push_back('{stream: 2, from: from, processed_by: NEVER});
       end
       if (result.continuation.valid) pending.push_back(result.continuation);
-      if (result.armed) arm(from);
+      if (result.armed) arm();
       if (result.timeout) timeouts++;
       drop_stale_fatal();
     endfunction
@@ -246,22 +221,18 @@ package telde_rtx_scoreboard_pkg;
       record(result);
     endfunction
 
-    // The oldest deadline fires. It expired at a visit that found no later arm bit, so every later arming came
-    // after that visit, which is at least the timeout after its own arming. Only the oldest needs a world: a later
-    // one firing drops the deadlines before it and leaves later bounds on the rest, so its world allows less.
+    // The owed timer event comes from the latest arming, so it is processed no sooner than the timeout after it.
+    // A re-arming starts the next deadline from the event itself.
     function void apply_timer_event(logic [9:0] qp, logic [3:0] retry_limit, longint cycle);
       event_result_t result;
-      deadline_t fired;
       processed = cycle;
-      fired = deadlines.pop_front();
-      foreach (deadlines[i]) if (deadlines[i].cycle < fired.cycle + timer_lower_cycles)
-        deadlines[i].cycle = fired.cycle + timer_lower_cycles;
+      deadline = NO_DEADLINE;
       apply_timer(qp_context, qp, retry_limit, result);
       record(result);
     endfunction
 
     function longint due_next();
-      return deadlines.size() == 0 ? NEVER : due(deadlines[0].cycle);
+      return due(deadline.cycle);
     endfunction
 
     // Each step that may come next, as a new world. Steps that were possible by cycle since are left out, because
@@ -340,23 +311,8 @@ package telde_rtx_scoreboard_pkg;
         if (owed.from[stream] != 0) owed.from[stream]--;
         formed[i] = owed;
       end
-      foreach (deadlines[i]) begin
-        deadline_t armed;
-        armed = deadlines[i];
-        if (armed.owed[stream] != 0) armed.owed[stream]--;
-        if (armed.from[stream] == 0 && armed.armed_by > cycle) armed.armed_by = cycle;
-        if (armed.from[stream] != 0) armed.from[stream]--;
-        deadlines[i] = armed;
-      end
-      drop_replaced();
+      if (deadline.owed[stream] != 0) deadline.owed[stream]--;
       return 1;
-    endfunction
-
-    // A deadline expires at a visit no earlier than the timeout after its arming, and only while the next arm bit
-    // is not yet set. Once the next arming is known to come before that, the deadline was replaced unfired.
-    function void drop_replaced();
-      for (int i = deadlines.size() - 2; i >= 0; i--)
-        if (deadlines[i + 1].armed_by + ARM_MARGIN_CYCLES <= deadlines[i].cycle + timer_lower_cycles) deadlines.delete(i);
     endfunction
   endclass
 
@@ -574,6 +530,11 @@ package telde_rtx_scoreboard_pkg;
       endcase
     endfunction
 
+    // a timer event sooner than this would break the bound of the timer scan
+    function string timer_text(qp_world world);
+      return world.due_next() == NEVER ? "" : $sformatf(", timer event not before cycle %0d", world.due_next());
+    endfunction
+
     // Every world already holds each step that may have come before the output, so a world either owes this
     // output next on its stream or is dropped.
     function void observe(logic [9:0] qp, int stream, logic [63:0] value, longint cycle, string seen);
@@ -592,8 +553,8 @@ package telde_rtx_scoreboard_pkg;
         qp_world world;
         text = $sformatf("cycle %0d qp %0d: seen %s, expected", cycle, qp, seen);
         foreach (worlds[qp][i])
-          if (i < 4) text = {text, $sformatf(" [order %0d: %s, qp_context %s]", i, expectation(worlds[qp][i], stream),
-                                              context_text(worlds[qp][i].qp_context))};
+          if (i < 4) text = {text, $sformatf(" [order %0d: %s, qp_context %s%s]", i, expectation(worlds[qp][i], stream),
+                                              context_text(worlds[qp][i].qp_context), timer_text(worlds[qp][i]))};
         report({text, $sformatf(" (%0d orders)", worlds[qp].size())});
         abandoned[qp] = 1;
         return;

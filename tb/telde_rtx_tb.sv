@@ -912,6 +912,8 @@ module telde_rtx_tb;
       "hazard": test_hazard();
       "queue": test_queue();
       "timer": test_timer();
+      "timer_hold": test_timer_hold();
+      "timer_rearm": test_timer_rearm();
       "ring": test_ring();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();

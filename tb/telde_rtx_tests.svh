@@ -1219,6 +1219,229 @@ task automatic test_timer();
   check_counters();
 endtask
 
+// stale deadlines
+
+// cycle of each watched QP's last progress, for timer actions that come too soon
+longint progress_edge[int];
+
+function automatic longint timeout_lower_cycles();
+  return longint'(configuration.timeout) * longint'(configuration.tick_divider + 1);
+endfunction
+
+// Every ACK of a watched QP covers all it has outstanding, and every send finds it idle, so each handshake is
+// progress. A timer run or a RETRY_LIMIT completion of a watched QP comes while it holds a packet, which it never
+// holds for the timeout, so none is allowed.
+task automatic watch_timer_actions();
+  int qp;
+  if (held_ack_valid && held_ack_ready && progress_edge.exists(int'(held_ack_data[11:2])))
+    progress_edge[int'(held_ack_data[11:2])] = edge_count;
+  if (held_send_valid && held_send_ready && held_send_data[1:0] == OP_SEND && progress_edge.exists(int'(held_send_data[11:2])))
+    progress_edge[int'(held_send_data[11:2])] = edge_count;
+  qp = int'(held_rtx_data[9:0]);
+  if (held_rtx_valid && held_rtx_ready && progress_edge.exists(qp))
+    fail($sformatf("QP %0d: timer run of PSN %0d at cycle %0d, %0d cycles after its last progress (timeout %0d cycles)", qp,
+                   held_rtx_data[49:26], edge_count, edge_count - progress_edge[qp], timeout_lower_cycles()));
+  qp = int'(held_cpl_data[9:0]);
+  if (held_cpl_valid && held_cpl_ready && held_cpl_data[30:29] == CPL_RETRY_LIMIT && progress_edge.exists(qp))
+    fail($sformatf("QP %0d: RETRY_LIMIT completion at cycle %0d, %0d cycles after its last progress (timeout %0d cycles)", qp,
+                   edge_count, edge_count - progress_edge[qp], timeout_lower_cycles()));
+endtask
+
+task automatic watch_until(longint last);
+  while (edge_count < last) begin
+    @(negedge clk);
+    watch_timer_actions();
+  end
+endtask
+
+// a watched QP that is still OPEN grants a send and completes it
+task automatic still_open(int qp);
+  int next_psn;
+  next_psn = int'(board.context_of(10'(qp)).next);
+  wr_counter++;
+  send(OP_SEND, qp, wr_counter, 1);
+  expect_grant(GRANTED, qp, wr_counter, next_psn, 1, OP_SEND);
+  ack(KIND_ACK, qp, next_psn + 1, 0, 0, 20);
+  expect_cpl(qp, wr_counter, 1, CPL_DONE);
+endtask
+
+// The timer event queue fills while rtx_ready is low, so the scan stops with a row read and its visit waiting.
+// That row must be judged against now as it stood at the read. The 106 fill QPs of rows 0 to 6 time out first, and
+// their commands fill the 64 entries of the retransmit FIFO. The held row is not known from the ports, so each of
+// rows 1 to 7 holds one QP whose deadline falls inside the hold. Each such QP is acknowledged and sent to again
+// during the hold, before its old deadline, so no timer run of it is allowed until the packet is acknowledged after
+// the hold.
+task automatic test_timer_hold();
+  int fill[$];
+  int held[$];
+  int wr_ids[int];
+  longint start;
+  cycle_limit = 30000;
+  enumerate(8'd14);
+  register_write(REG_RETRY_LIMIT, 15);
+  register_write(REG_TICK_DIV, 0);
+  register_write(REG_TIMEOUT, 1000);
+  for (int row = 0; row < 8; row++)
+    for (int entry = 0; entry < 16; entry++)
+      if (row != 0 && entry == 12 + row % 4) held.push_back(16 * row + entry);
+      else if (row != 7) fill.push_back(16 * row + entry);
+  foreach (fill[i]) open_qp(fill[i], 3000 * fill[i]);
+  foreach (held[i]) open_qp(held[i], 24'hA000 * held[i] + 7);
+  settle();
+
+  // arming
+  start = edge_count;
+  foreach (fill[i]) begin
+    wr_counter++;
+    send(OP_SEND, fill[i], wr_counter, 1);
+  end
+  foreach (held[i]) progress_edge[held[i]] = start;
+  watch_until(start + 400);
+  foreach (held[i]) begin
+    wr_counter++;
+    wr_ids[held[i]] = wr_counter;
+    send(OP_SEND, held[i], wr_counter, 1);
+  end
+  watch_until(start + 900);
+  rtx_percent = 0;
+
+  // hold: every held QP is acknowledged, then sent to again
+  watch_until(start + 1320);
+  foreach (held[i]) begin
+    ack(KIND_ACK, held[i], 24'hA000 * held[i] + 8);
+    expect_cpl(held[i], wr_ids[held[i]], 1, CPL_DONE);
+  end
+  watch_until(start + 1340);
+  foreach (held[i]) begin
+    wr_counter++;
+    wr_ids[held[i]] = wr_counter;
+    send(OP_SEND, held[i], wr_counter, 1);
+    expect_grant(GRANTED, held[i], wr_counter, 24'hA000 * held[i] + 8, 1, OP_SEND);
+  end
+  watch_until(start + 2100);
+  rtx_percent = 100;
+
+  // release: the second packets are acknowledged inside the timeout
+  watch_until(start + 2200);
+  foreach (held[i]) begin
+    ack(KIND_ACK, held[i], 24'hA000 * held[i] + 9);
+    expect_cpl(held[i], wr_ids[held[i]], 1, CPL_DONE);
+  end
+  watch_until(start + 2300);
+  progress_edge.delete();
+  foreach (held[i]) still_open(held[i]);
+  acknowledge_all();
+endtask
+
+// With RETRY_LIMIT 0 a timer event that finds no progress ends the QP. A QP acknowledged inside the timeout and
+// sent to again must not meet the timer event of its first arming with progress clear, whether the send comes just
+// before that event or just after its row was read, and whether an OPEN comes between. One lone timeout gives the
+// issue phase of the scan, and each QP then sends in the middle of its row's sweep, so its first deadline fires
+// 1092 cycles later, and sends again a few cycles before that.
+longint scan_origin;
+
+// one timeout of qp gives the cycle, modulo a sweep, in which row 0's timer events issue
+task automatic scan_phase(int qp, int psn);
+  longint start;
+  open_qp(qp, psn);
+  settle();
+  wr_counter++;
+  send(OP_SEND, qp, wr_counter, 1);
+  expect_rtx(qp, wr_counter, psn, 0, 1);
+  scan_origin = -1;
+  start = edge_count;
+  while (scan_origin < 0 && edge_count - start < 2 * timeout_cycles() + 4 * SCAN_SWEEP) begin
+    @(negedge clk);
+    if (held_rtx_valid && held_rtx_ready && held_rtx_data[9:0] == qp) scan_origin = edge_count - 6 - 2 * (qp / 16);
+  end
+  if (scan_origin < 0) fail($sformatf("QP %0d: no timeout within %0d cycles", qp, edge_count - start));
+  ack(KIND_ACK, qp, psn + 1);
+  expect_cpl(qp, wr_counter, 1, CPL_DONE);
+  settle();
+endtask
+
+// the first cycle from which on qp's row is offset cycles into its sweep
+function automatic longint row_cycle(longint from, int qp, int offset);
+  longint late;
+  late = (from - scan_origin - 2 * (qp / 16) - offset) % SCAN_SWEEP;
+  if (late < 0) late += SCAN_SWEEP;
+  return late == 0 ? from : from + SCAN_SWEEP - late;
+endfunction
+
+task automatic test_timer_rearm();
+  int offsets[5] = '{1, 6, 9, 12, 17};
+  int qps[$];
+  int ahead[$];
+  bit reopen[$];
+  longint first_send[$];
+  int first_psn[$];
+  int second_psn[$];
+  int wr_ids[$];
+  longint start;
+  longint finish;
+  cycle_limit = 30000;
+  enumerate(8'd15);
+  register_write(REG_RETRY_LIMIT, 15);
+  register_write(REG_TICK_DIV, 0);
+  register_write(REG_TIMEOUT, 1000);
+  scan_phase(0, 24'h3A11);
+  register_write(REG_RETRY_LIMIT, 0);
+
+  // five sends per variant around the event, one row 24 cycles from the next so that none waits for another
+  for (int i = 0; i < 10; i++) begin
+    int row;
+    int qp;
+    row = 1 + 12 * (i % 5) + i / 5;
+    qp = 16 * row + i / 5;
+    qps.push_back(qp);
+    ahead.push_back(offsets[i % 5]);
+    reopen.push_back(i >= 5);
+    first_psn.push_back(24'hB68000 + 37 * qp);
+    second_psn.push_back(i >= 5 ? 24'hDE4000 + 53 * qp : 24'hB68000 + 37 * qp + 1);
+  end
+  foreach (qps[i]) open_qp(qps[i], first_psn[i]);
+  settle();
+
+  start = edge_count + 8;
+  foreach (qps[i]) begin
+    first_send.push_back(row_cycle(start + SCAN_SWEEP * (i / 5), qps[i], 60));
+    progress_edge[qps[i]] = start;
+    wr_ids.push_back(0);
+  end
+  finish = 0;
+  foreach (qps[i]) if (first_send[i] + 1092 + 600 > finish) finish = first_send[i] + 1092 + 600;
+  while (edge_count < finish) begin
+    foreach (qps[i]) begin
+      longint second_send;
+      second_send = first_send[i] + 1092 - ahead[i];
+      if (edge_count == first_send[i]) begin
+        wr_counter++;
+        wr_ids[i] = wr_counter;
+        send(OP_SEND, qps[i], wr_counter, 1);
+      end
+      if (edge_count == first_send[i] + 600) begin
+        ack(KIND_ACK, qps[i], first_psn[i] + 1);
+        expect_cpl(qps[i], wr_ids[i], 1, CPL_DONE);
+      end
+      if (reopen[i] && edge_count == second_send - 12) open_qp(qps[i], second_psn[i]);
+      if (edge_count == second_send) begin
+        wr_counter++;
+        wr_ids[i] = wr_counter;
+        send(OP_SEND, qps[i], wr_counter, 1);
+        expect_grant(GRANTED, qps[i], wr_counter, second_psn[i], 1, OP_SEND);
+      end
+      if (edge_count == second_send + 100) begin
+        ack(KIND_ACK, qps[i], second_psn[i] + 1);
+        expect_cpl(qps[i], wr_ids[i], 1, CPL_DONE);
+      end
+    end
+    @(negedge clk);
+    watch_timer_actions();
+  end
+  progress_edge.delete();
+  foreach (qps[i]) still_open(qps[i]);
+endtask
+
 // register ring
 
 task automatic test_ring();
