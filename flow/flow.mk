@@ -31,6 +31,9 @@ export SCAN_BALANCE_PERCENT = 5
 # The flow erases DETAIL_PLACEMENT_ARGS after placement, so the hooks of later stages read LEGALIZE_ARGS.
 export LEGALIZE_ARGS = -max_displacement {100 100}
 export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
+# Global placement stops just after its last timing-driven repair, which runs at overflow 0.20. Spreading on to
+# the default 0.10 stretched the repaired nets, 47% more wire on the 1.4 netlist (runs/place-8.rst).
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.18
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN = 120

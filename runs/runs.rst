@@ -547,3 +547,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,224 (sign-off)
      - :doc:`signoff-13`
+   * - place-8 (7a3c6d8, and trials from its floorplan)
+     - the full run stopped in the tree stage; placement steps with the
+       overflow target at 0.15 and 0.18
+     - +55.1 after placement (target 0.10), +120.4 (0.15), +121.7 (0.18);
+       +123.0 with release 1.3's netlist at 0.15
+     - 0.0
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-8`
