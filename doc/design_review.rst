@@ -14,7 +14,8 @@ reviewer with no part in it, from the requirements and the specification
 alone. Each of its high and medium findings was then settled against the
 RTL with directed cases at the ports (``make intake-cases``). Only DR-27
 changed the RTL. The others changed the specification, DR-22 leaves a known
-weakness, and DR-26 and DR-29 rest on reading the RTL. RV-1 to RV-7 come
+weakness, and DR-26 and DR-29 rest on reading the RTL. DR-31 was found in
+traces of the timer after release 1.3. RV-1 to RV-7 come
 from the review of the plan's revision after the first full runs, and CR-1
 to CR-7 from a review of the detailed design of that revision (the completion word in W1, the SLVT cones
 and the clock distribution) by working cases in tree trials. The review
@@ -387,6 +388,22 @@ or run has not been run yet (planned).
      - specification wording. The 58,887 cells of run signoff-8 are given.
      - none needed
      - in the specification
+   * - DR-31
+     - QP 451 sends one packet, which is ACKed inside T, and sends again
+       near the time its old deadline is seen expired. The old deadline's
+       timer event finds progress cleared by the send and, at RETRY_LIMIT
+       0, puts the QP in ERROR 14 cycles after the send. With the scan held
+       by a full timer event queue, a row read before its delayed visit is
+       judged at the later ``now``, and a QP of that row ACKed and sent to
+       again during the hold gets a timer run 532 cycles after the send.
+     - high
+     - timer pending in the context: a send to an idle QP arms only while
+       no timer event is owed to it and otherwise sets progress. Each row is
+       judged against ``now`` as taken in its read cycle.
+     - bench cases ``timer_hold`` and ``timer_rearm``, each failing on the
+       RTL before the fix; the scoreboard's timer bound
+     - passed at 1f2d922 (test=timer_hold, test=timer_rearm), at
+       WINDOW_DEPTH 128 and 64
    * - RV-1
      - The trunk drawn at twice the M6 minimum width (0.064 um). The kit's
        deck flags even multiples of the minimum width on M6 (M6.W.3) and

@@ -620,6 +620,12 @@ Requests that meet
    * - a timer event and an ACK for one QP
      - either order. An ACK processed first sets progress, so the timer event
        only re-arms.
+   * - a send to an idle QP and a timer event still owed to it
+     - either order. A timer event processed first finds nothing
+       outstanding and does not re-arm, and the send then arms the timer. A
+       send processed first sets progress instead of arming, so the timer
+       event only re-arms. Either way the QP's next timeout counts from the
+       send or later.
    * - an arm bit set in its row's write cycle
      - survives and is taken at the row's next visit. No arming is lost.
    * - a continuation and a new event for one QP

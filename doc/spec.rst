@@ -628,9 +628,9 @@ visit then waits for the fire mask.
 The write clears only the arm bits that the read used, so an arm bit set
 after the read, including one set in the row's write cycle, survives to the
 next visit. Because a QP is armed only while no timer event is owed to it
-(section *Timer events*), an armed entry is never valid when it is visited. The fire mask issues one timer event a cycle into the timer event
-queue while the queue accepts it, and the scan waits while the mask is not
-empty.
+(section *Timer events*), an armed entry is never valid when it is visited.
+The fire mask issues one timer event a cycle into the timer event queue
+while the queue accepts it, and the scan waits while the mask is not empty.
 
 Let T be TIMEOUT ticks. A QP that stops making progress is retransmitted by
 the timer no sooner than T after its last progress and no later than 2T plus
@@ -1265,3 +1265,11 @@ from a run report, a review or a failing test, and is listed here with it.
      - Directed case ``reset_mid_traffic``: both ports took a word at the
        third clk edge after ``rst_n`` fell, with the logic behind them in
        reset, because their registers clear only at that edge (DR-27).
+   * - The context word holds timer pending, and a send to an idle QP arms
+       the timer only while no timer event is owed to it. The timer scan
+       judges each row against ``now`` as taken in the row's read cycle
+       (DR-31).
+     - Bench cases ``timer_hold`` and ``timer_rearm``: a timer run of a
+       packet sent 532 cycles earlier, 728 cycles after the QP's last
+       progress, and at a retry limit of 0 a RETRY_LIMIT completion 14
+       cycles after a send to a QP that the peer had acknowledged in full.

@@ -558,3 +558,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`place-8`
+   * - timer-1
+     - directed cases ``timer_hold`` and ``timer_rearm`` and the scoreboard's
+       one-deadline rule, before the timer fix (6096e45) and after it
+       (e0a6025), at W = 128 and 64 (bench only)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`timer-1`
