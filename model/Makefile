@@ -7,7 +7,7 @@ CFLAGS = -O2 -mcx16
 LDLIBS = -lpthread
 
 MODELS = protocol pipeline arbiter
-COUNTEREXAMPLES = protocol_depth3 protocol_fatal protocol_unarmed pipeline_queue pipeline_hold arbiter_round_robin \
+COUNTEREXAMPLES = protocol_depth3 protocol_fatal protocol_unarmed protocol_stale_timeout pipeline_queue pipeline_hold arbiter_round_robin \
 	arbiter_empty_pass arbiter_pass_limit arbiter_tie_break
 
 .PHONY: all $(MODELS) counterexamples $(COUNTEREXAMPLES) drain clean
@@ -39,7 +39,9 @@ $(BUILD)/protocol_depth3.m: protocol.m | $(BUILD)
 $(BUILD)/protocol_fatal.m: protocol.m | $(BUILD)
 	sed 's/FATAL_ENDS_QP_AT_NAK : true;/FATAL_ENDS_QP_AT_NAK : false;/' $< > $@
 $(BUILD)/protocol_unarmed.m: protocol.m | $(BUILD)
-	sed '0,/armed := true;/{/armed := true;/d}' $< > $@
+	sed '0,/^ *arm_timer();/{//d}' $< > $@
+$(BUILD)/protocol_stale_timeout.m: protocol.m | $(BUILD)
+	sed 's/SEND_CHECKS_TIMER_PENDING : true;/SEND_CHECKS_TIMER_PENDING : false;/' $< > $@
 $(BUILD)/pipeline_queue.m: pipeline.m | $(BUILD)
 	sed 's/QUEUE_RESERVATION : true;/QUEUE_RESERVATION : false;/' $< > $@
 $(BUILD)/pipeline_hold.m: pipeline.m | $(BUILD)
@@ -56,6 +58,7 @@ $(BUILD)/arbiter_tie_break.m: arbiter.m | $(BUILD)
 expect_protocol_depth3 = base passed a packet the receiver lacks
 expect_protocol_fatal = fatal continuation ends a QP that had no fatal NAK
 expect_protocol_unarmed = open QP with packets outstanding and no timer armed
+expect_protocol_stale_timeout = timeout from a deadline armed before the last progress
 expect_pipeline_queue = an event in the timer event queue never waits for an entry
 expect_pipeline_hold = write meets a buffered write that cannot drain
 expect_arbiter_round_robin = I1 held for a cycle while another source could issue

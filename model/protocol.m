@@ -7,10 +7,15 @@ const
   DATA_CAPACITY : 1;
   ACK_CAPACITY : 2;
   CONTINUATION_CAPACITY : 2;
+  TIMER_EVENT_CAPACITY : 2;
   ID_MODULUS : WR_SLOTS;
 
   -- false leaves the QP open at a fatal NAK until its continuation passes X
   FATAL_ENDS_QP_AT_NAK : true;
+
+  -- false arms the timer and clears progress at every send to an idle QP,
+  -- whatever timer pending holds
+  SEND_CHECKS_TIMER_PENDING : true;
 
 type
   psn_t : 0..PSN_MODULUS-1;
@@ -24,6 +29,7 @@ type
   copies_t : 0..DATA_CAPACITY;
   ack_slot_t : scalarset(ACK_CAPACITY);
   queue_index_t : 0..CONTINUATION_CAPACITY-1;
+  timer_event_index_t : 0..TIMER_EVENT_CAPACITY-1;
 
   qp_state_t : enum { CLOSED, OPEN, IN_ERROR };
   ack_kind_t : enum { ACK, NAK, SACK, FATAL_NAK };
@@ -60,7 +66,14 @@ var
   retry : 0..MAX_RETRIES+1;
   progress : boolean;
   mark : boolean;
-  armed : boolean;
+  timer_pending : boolean;
+
+  -- timer scan, with an arming and its live deadline taken as one. a fresh
+  -- flag is true when its deadline was armed at or after the last progress.
+  deadline_armed : boolean;
+  deadline_fresh : boolean;
+  timer_events : 0..TIMER_EVENT_CAPACITY;
+  event_fresh : array [timer_event_index_t] of boolean;
 
   -- timer event queue, continuation entries in order
   continuations : array [queue_index_t] of continuation_t;
@@ -332,6 +345,28 @@ begin
   endfor;
 end;
 
+procedure arm_timer();
+begin
+  deadline_armed := true;
+  deadline_fresh := true;
+  timer_pending := true;
+end;
+
+-- progress is a base advance or a send to an idle QP. a QP that is opened,
+-- closed or failed is marked too, because its owed timer can start a run only
+-- after a send to the idle QP, and marking it early merges states.
+procedure note_progress();
+begin
+  if deadline_armed then
+    deadline_fresh := false;
+  endif;
+  for i : timer_event_index_t do
+    if i < timer_events then
+      event_fresh[i] := false;
+    endif;
+  endfor;
+end;
+
 -- fields that are not read again before the next OPEN
 procedure idle_context();
 begin
@@ -354,6 +389,7 @@ begin
   qp_state := state;
   idle_context();
   empty_network();
+  note_progress();
 end;
 
 procedure start_run(start : psn_t);
@@ -446,14 +482,13 @@ begin
     retry := 0;
     progress := true;
     mark := false;
+    note_progress();
     cover "window wraps past PSN zero" base < old_base;
   endif;
 
-  -- with nothing outstanding the timer and the progress bit have no effect
-  -- until the next send arms and clears them, so both are cleared here
+  -- progress is not read again before the next send sets it
   if base = next_psn then
-    progress := false;
-    armed := false;
+    undefine progress;
   endif;
 
   -- retirement
@@ -479,6 +514,7 @@ begin
     if FATAL_ENDS_QP_AT_NAK then
       qp_state := IN_ERROR;
       empty_network();
+      note_progress();
     endif;
   endif;
 end;
@@ -512,7 +548,9 @@ begin
   assert (qp_state = OPEN & base != next_psn) -> !acknowledged(base) "base is not the first hole";
   assert (wr_count = 0) = (base = next_psn) "WR count disagrees with the window";
   assert records_consistent() "WR records are not contiguous up to the next PSN";
-  assert (qp_state = OPEN & base != next_psn) -> armed "open QP with packets outstanding and no timer armed";
+  assert (qp_state = OPEN & base != next_psn) -> (deadline_armed | timer_events > 0)
+         "open QP with packets outstanding and no timer armed";
+  assert timer_pending = (deadline_armed | timer_events > 0) "timer pending disagrees with the timer scan";
 end;
 
 startstate
@@ -522,7 +560,11 @@ begin
   next_psn := 0;
   undefine records;
   wr_count := 0;
-  armed := false;
+  timer_pending := false;
+  deadline_armed := false;
+  undefine deadline_fresh;
+  timer_events := 0;
+  undefine event_fresh;
   idle_context();
   undefine continuations;
   continuation_count := 0;
@@ -553,8 +595,14 @@ ruleset count : packets_t do
       next_id := (next_id + 1) % ID_MODULUS;
       wr_count := wr_count + 1;
       if base = next_psn then
-        armed := true;
-        progress := false;
+        note_progress();
+        if timer_pending & SEND_CHECKS_TIMER_PENDING then
+          cover "send to an idle QP whose timer event is still owed" timer_events > 0;
+          progress := true;
+        else
+          arm_timer();
+          progress := false;
+        endif;
       endif;
       next_psn := step(next_psn, count);
       for k := 0 to count - 1 do
@@ -576,19 +624,20 @@ ruleset initial : psn_t do
     if wr_count > 0 then
       complete(wr_count, FLUSHED);
     endif;
+    cover "open with a timer event owed" timer_events > 0;
     qp_state := OPEN;
     base := initial;
     next_psn := initial;
     retry := 0;
-    progress := false;
+    undefine progress;
     mark := false;
     head := 0;
-    armed := false;
     for i : bit_t do
       bitmap[i] := false;
     endfor;
     fatal_sent := false;
     empty_network();
+    note_progress();
     next_id := 0;
     oldest_id := 0;
     check_context();
@@ -625,25 +674,47 @@ ruleset s : ack_slot_t do
   endrule;
 endruleset;
 
-rule "timer fires"
-  armed & continuation_count < CONTINUATION_CAPACITY
+-- the deadline expires at any time, and its timer event waits in the fire
+-- mask or the timer event queue
+rule "deadline expires"
+  deadline_armed
 ==>
 begin
-  armed := false;
-  if qp_state != OPEN | base = next_psn then
-    if qp_state = OPEN then
-      progress := false;
+  assert timer_events < TIMER_EVENT_CAPACITY "more timer events in flight than the model holds";
+  event_fresh[timer_events] := deadline_fresh;
+  timer_events := timer_events + 1;
+  deadline_armed := false;
+  undefine deadline_fresh;
+endrule;
+
+rule "timer event passes the pipeline"
+  timer_events > 0 & continuation_count < CONTINUATION_CAPACITY
+==>
+var fresh : boolean;
+begin
+  fresh := event_fresh[0];
+  for i : timer_event_index_t do
+    if i + 1 < timer_events then
+      event_fresh[i] := event_fresh[i + 1];
     endif;
+  endfor;
+  timer_events := timer_events - 1;
+  undefine event_fresh[timer_events];
+  timer_pending := false;
+
+  if qp_state != OPEN | base = next_psn then
+    undefine progress;
   elsif progress then
     progress := false;
-    armed := true;
+    arm_timer();
   else
+    assert fresh "timeout from a deadline armed before the last progress";
     retry := retry + 1;
     if retry > MAX_RETRIES then
       end_qp(IN_ERROR, RETRY_LIMIT);
     else
       start_run(base);
-      armed := true;
+      arm_timer();
     endif;
   endif;
   check_context();
@@ -769,7 +840,8 @@ begin
 endrule;
 
 rule "application and network are quiescent"
-  quiet & (qp_state != OPEN | base = next_psn) & continuation_count = 0 & !armed & network_empty()
+  quiet & (qp_state != OPEN | base = next_psn) & continuation_count = 0 & !deadline_armed & timer_events = 0
+  & network_empty()
 ==>
 begin
 endrule;
