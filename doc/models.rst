@@ -30,8 +30,8 @@ fails with the expected message. A missing ``rumur`` fails the target. The
 protocol and pipeline models declare cover properties, and Rumur reports a
 cover that is never hit as an error, so a model that no longer reaches its
 interesting states fails. ``make -C model drain`` adds the drain property to
-the protocol model, which takes about as long again and is therefore kept out
-of the default target. None of this runs in CI.
+the protocol model, which takes more than twice as long and is therefore kept
+out of the default target. None of this runs in CI.
 
 Protocol model
 ==============
@@ -40,9 +40,16 @@ The engine holds the context of one QP and applies the events of
 *Telde-RTX specification*, sections *Send requests* to *Continuations*, each
 as one atomic step. The timer event queue holds the continuations in order,
 and an ACK or timer event is taken only while the queue has a free entry for
-its possible continuation, as the reservation rule gives. The timer fires at
-any time while it is armed, so every order of timeouts against
-acknowledgements is covered.
+its possible continuation, as the reservation rule gives.
+
+The timer is kept as the timer scan keeps it, apart from the context. An
+arming, which the scan turns into a deadline, expires at any time. Its timer
+event then waits, in the fire mask and the timer event queue, until it
+passes the pipeline. Both outlast the QP going idle, OPEN and CLOSE, so every
+order of timeouts against acknowledgements, sends, OPEN and CLOSE is covered.
+The context holds timer pending, which the send, OPEN and timer event rules of
+*Telde-RTX specification*, sections *Send requests* and *Timer events*, set
+and clear.
 
 The network keeps data packets and acknowledgements apart. Either kind can be
 lost at any time, and acknowledgements are taken in any order. The receiving
@@ -85,6 +92,10 @@ closes it, and may stop making requests for good.
    * - ``CONTINUATION_CAPACITY``
      - 2
      - timer event queue entries for continuations
+   * - ``TIMER_EVENT_CAPACITY``
+     - 2
+     - timer events of the QP in flight. The rules allow one, and the
+       counterexample run ``protocol_stale_timeout`` needs two.
 
 Two WRs of two packets fill the window, a run from base meets a WR boundary,
 and two acknowledgements can cross. Each limit was cut to keep the run under
@@ -117,7 +128,7 @@ dropped message.
      - does not occur
    * - timer event
      - applied
-     - progress cleared, no other effect
+     - timer pending and progress cleared, no other effect
    * - RTX or FATAL continuation
      - applied
      - applied, which for RTX does nothing
@@ -160,17 +171,25 @@ only on the engine and on what the peer holds, which only grows.
    * - context
      - next - base never exceeds W. WR count is 0 exactly when base equals
        next. The WR records are contiguous, the oldest holds base and the
-       newest ends at next. An open QP with packets outstanding has its timer
-       armed. A continuation is posted only into a reserved entry.
+       newest ends at next. An open QP with packets outstanding has an
+       arming, a deadline or a timer event owed. Timer pending is 1 exactly
+       when one of these is owed. A continuation is posted only into a
+       reserved entry.
+   * - timeout
+     - A timer event that starts a run or ends the QP with RETRY_LIMIT comes
+       from a deadline armed at or after the QP's last progress, which is a
+       base advance or a send to an idle QP. This is the lower bound on the
+       effective timeout in *Telde-RTX specification*, section *Timer scan*,
+       stated as an order of events.
    * - deadlock
      - Once the application stops, every state has an enabled rule except
        the quiescent one, in which the QP is closed, failed or has nothing
-       outstanding, the network is empty, no continuation waits and the timer
-       is disarmed.
+       outstanding, the network is empty, no continuation waits and no
+       arming, deadline or timer event is owed.
    * - drain (``make -C model drain``)
      - From every state, a state is reachable in which the application has
-       stopped, no continuation waits and the QP has nothing outstanding or
-       is not open.
+       stopped, no continuation waits, timer pending is 0 and the QP has
+       nothing outstanding or is not open.
 
 Abstractions
 ------------
@@ -183,9 +202,19 @@ Each rewritten message has the same effect on the engine as the original, and
 the dropped ACK the same as its loss. This keeps 3-bit PSNs unambiguous,
 which the 2^23 half range does for the 24-bit PSN. For the same
 reason packets behind the peer's expected PSN are kept only as a count of
-duplicates. With nothing outstanding the timer and the progress bit have no
-effect until the next send arms and clears them, so they are cleared at once.
-The application numbers its WRs modulo 2 and restarts at each OPEN.
+duplicates. The application numbers its WRs modulo 2 and restarts at each
+OPEN.
+
+An arming and the deadline that the scan makes of it are one state, because
+the scan's next visit replaces a live deadline by a new arming of the same
+QP. That replacement happens only in ``protocol_stale_timeout``, since the
+rules arm a QP only while nothing is owed. The progress bit is undefined
+while nothing is outstanding or the QP is not open, because no event reads it
+before a send sets it. Each owed deadline and timer event carries a flag,
+used only by the timeout check, that tells whether it was armed at or after
+the QP's last progress. An OPEN, a CLOSE or the QP's failure clears the flags
+as progress does. A timeout can act again only after a send to the idle QP,
+which clears them anyway, and clearing them early merges states.
 
 Pipeline model
 ==============
@@ -270,7 +299,8 @@ four fails, so five is the longest wait.
 Results
 =======
 
-The runs were made on the development machine with two threads.
+The figures are those of ``make -C model THREADS=3`` and ``make -C model
+drain THREADS=3`` at commit ef3f25b, on the development machine.
 
 .. list-table::
    :header-rows: 1
@@ -282,32 +312,37 @@ The runs were made on the development machine with two threads.
      - time (s)
      - result
    * - ``protocol``
-     - 4,053,584
-     - 45,399,176
-     - 131
+     - 8,549,568
+     - 96,986,264
+     - 191
      - no error, all covers hit
    * - ``pipeline``
      - 1,850,300
      - 37,369,384
-     - 172
+     - 113
      - no error, all covers hit
    * - ``arbiter``
      - 1,190,205
      - 5,022,205
-     - 10
+     - 6
      - no error
    * - ``drain``
-     - 4,053,584
-     - 45,399,176
-     - 291
+     - 8,549,568
+     - 96,986,264
+     - 509
      - no error, all covers hit
 
-The whole default target, compilation included, took 6 minutes. The
-deadlock rule and the drain property of the protocol model were each seen to
-fail once by hand, on a copy in which a send did not arm the timer and the
-armed check was removed. The deadlock rule found the stuck state after 4
-steps, and the drain property failed after 148 s with deadlock detection
-off.
+The whole default target, compilation included, took 6 minutes, and the
+drain target 8.5 minutes. The deadlock rule and the drain property of the
+protocol model were each seen to fail once by hand at the same commit, on a
+copy in which a send did not arm the timer and the armed check was removed.
+The deadlock rule found the stuck state after 5 steps, and the drain
+property failed after 130 s with deadlock detection off. Rumur checks
+liveness only when every cover is hit, so the two covers of an owed timer
+event, which that copy cannot reach, were removed from it for the drain run.
+On a copy in which a timer event for an idle QP re-arms, timer pending never
+returns to 0 and the drain property failed after 558 s. On a copy in which
+OPEN clears timer pending, the timer pending check failed after 3 steps.
 
 Counterexamples
 ===============
@@ -345,6 +380,19 @@ ports of the full design.
      - A send to an idle QP that does not arm the timer leaves its packets
        outstanding with no timeout. Shows the timer check.
      - covered by the DR-4 cases
+   * - ``protocol_stale_timeout``
+     - A send to an idle QP arms the timer and clears progress whatever
+       timer pending holds. Open at PSN 4, a WR of PSN 4, which arms, open at
+       PSN 0, the deadline of that arming expires, a WR of PSN 0, which arms
+       again and clears progress, and the waiting timer event finds no
+       progress and starts a run at PSN 0 (6 steps). An ACK of the first WR in
+       place of the second OPEN does the same. Fixed by timer pending
+       (*Telde-RTX specification*, section *Timer events*).
+     - RETRY_LIMIT 0, QP open, a send of one packet and its ACK, then a
+       second send placed in each cycle across the issue of the first
+       arming's timer event, one round at a time. Expected no retransmit
+       command and no RETRY_LIMIT completion sooner than T after the second
+       send. Not yet in the bench.
    * - ``pipeline_queue``
      - Without the reservation rule, no event leaves the queue while output
        credit is withheld, and the fire mask loads a timer event at each of 7
@@ -400,6 +448,12 @@ An RTX continuation left from an earlier incarnation of the QP can start a
 run in the new one when its resume PSN falls inside the new window. The run
 follows the new WR records and is a harmless duplicate.
 
+A send to an idle QP can find the timer event of an earlier arming still
+waiting (cover ``send to an idle QP whose timer event is still owed``), and
+so can an OPEN (cover ``open with a timer event owed``). The send then sets
+progress, and the waiting event only re-arms, so the first timeout that can
+start a run acts on a deadline armed after the send.
+
 Decisions for the specification
 ===============================
 
@@ -428,8 +482,10 @@ What the models leave out
 The protocol model has one QP, two WR slots of one or two packets, a retry
 limit of 1, one data packet and two acknowledgements in flight and two queued
 continuations. It has no time, so deadlines, the tick divider and the
-effective timeout are not modelled, and the timer may fire at any time while
-armed. Configuration changes, CONTROL.enable, resets, the init sweep, events
+effective timeout are not modelled, and a deadline may expire at any time
+after its arming. The timeout check therefore gives the lower bound on the
+effective timeout as an order of events, and the upper bound is not checked.
+Configuration changes, CONTROL.enable, resets, the init sweep, events
 of other QPs and the order between QPs are left out, as is a peer that
 discards early packets.
 

@@ -73,8 +73,8 @@ $(COUNTEREXAMPLES): %: $(BUILD)/%.verifier
 	grep -a -q "$(expect_$*)" $(BUILD)/$*.log
 	@echo "$*: counterexample found ($(expect_$*))"
 
-# the drain property costs about as long again as the safety run, so it is
-# kept out of the default target
+# the drain property costs more than twice the safety run, so it is kept out
+# of the default target
 $(BUILD)/drain.m: protocol.m drain.m | $(BUILD)
 	cat $^ > $@
 
