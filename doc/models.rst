@@ -388,11 +388,11 @@ ports of the full design.
        progress and starts a run at PSN 0 (6 steps). An ACK of the first WR in
        place of the second OPEN does the same. Fixed by timer pending
        (*Telde-RTX specification*, section *Timer events*).
-     - RETRY_LIMIT 0, QP open, a send of one packet and its ACK, then a
-       second send placed in each cycle across the issue of the first
-       arming's timer event, one round at a time. Expected no retransmit
-       command and no RETRY_LIMIT completion sooner than T after the second
-       send. Not yet in the bench.
+     - bench case ``timer_rearm``: RETRY_LIMIT 0, QPs sent one packet and
+       ACKed inside T, then sent to again 1 to 17 cycles before the first
+       arming's timer event, directly and after a second OPEN. No retransmit
+       command and no RETRY_LIMIT completion may come, and the new packet's
+       ACK completes DONE.
    * - ``pipeline_queue``
      - Without the reservation rule, no event leaves the queue while output
        credit is withheld, and the fire mask loads a timer event at each of 7
