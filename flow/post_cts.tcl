@@ -410,6 +410,12 @@ dict for {pin entry} $macro_pins {
         [clock_arrival $pin] $before [llength $trims]]
 }
 
+# The edits above create and destroy instances outside the resizer, which keeps its own levelized list of
+# drivers. A removal request for an instance that is not a buffer changes nothing but makes the resizer build that
+# list again. Without it, design repair crashed on a destroyed driver's stale entry when the setup repair before
+# it inserted no buffer (run signoff-14).
+remove_buffers [get_cells -of_objects [get_pins [lindex [dict keys $macro_pins] 0]]]
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
@@ -420,8 +426,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(T
 # Nets of more than MAX_FANOUT loads are split, and setup is repaired again over their buffers. A BUFx24 from
 # placement repair drove 95 loads within the estimate's slew margin in runs signoff-6 and signoff-9, and the
 # routed net missed the 320 ps limit at FF by 2.5 and 7.1 ps. The split took the tree stage from +70.5 to -8.5
-# ps when no repair followed it. Ahead of the first setup repair, design repair crashed on the nets that macro
-# balancing had just rebuilt.
+# ps when no repair followed it.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
