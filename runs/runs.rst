@@ -569,3 +569,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not run
      - :doc:`timer-1`
+   * - signoff-14 (3ebeef4)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone; stopped in
+       the tree stage (design repair crashed, signal 11)
+     - +121.7 at placement
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`signoff-14`
