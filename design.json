@@ -73,9 +73,7 @@
       "+test=protocol,reject,wrap",
       "+test=hazard",
       "+test=queue",
-      "+test=timer",
-      "+test=timer_hold",
-      "+test=timer_rearm",
+      "+test=timer,timer_hold,timer_rearm",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

@@ -403,7 +403,8 @@ or run has not been run yet (planned).
      - bench cases ``timer_hold`` and ``timer_rearm``, each failing on the
        RTL before the fix; the scoreboard's timer bound
      - passed at 1f2d922 (test=timer_hold, test=timer_rearm), at
-       WINDOW_DEPTH 128 and 64
+       WINDOW_DEPTH 128 and 64; in the bench list they run after
+       test=timer
    * - RV-1
      - The trunk drawn at twice the M6 minimum width (0.064 um). The kit's
        deck flags even multiples of the minimum width on M6 (M6.W.3) and

@@ -73,8 +73,14 @@ bench of 1f2d922 (and, in the first rows, the bench of e0a6025).
      - 14 of 14 pass
      - 14.3 / 11.6 s
 
+The sign-off takes at most 12 bench runs, so the bench list runs the two
+cases after ``timer`` in one run (``+test=timer,timer_hold,timer_rearm``),
+each from its own power-on. With that list the bench
+passes 12 of 12 at both depths after the fix, and before it that run and
+the three random runs fail (8 of 12 at WINDOW_DEPTH 128).
+
 Before the fix ``timer_hold``, ``timer_rearm`` and random seeds 1, 7 and 11
-fail at both depths:
+fail at both depths, each run on its own:
 
 .. code-block:: text
 
