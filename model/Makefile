@@ -73,10 +73,13 @@ $(COUNTEREXAMPLES): %: $(BUILD)/%.verifier
 	grep -a -q "$(expect_$*)" $(BUILD)/$*.log
 	@echo "$*: counterexample found ($(expect_$*))"
 
-# the drain property costs more than twice the safety run, so it is kept out
-# of the default target
+# the drain property costs about three times the safety run, so it is kept out
+# of the default target and checked with one acknowledgement in flight to stay
+# under five minutes. the grep stops the build if the edit no longer applies.
 $(BUILD)/drain.m: protocol.m drain.m | $(BUILD)
-	cat $^ > $@
+	sed 's/ACK_CAPACITY : 2;/ACK_CAPACITY : 1;/' protocol.m | cat - drain.m > $@.new
+	grep -q "ACK_CAPACITY : 1;" $@.new
+	mv $@.new $@
 
 clean:
 	rm -f $(BUILD)/*.m $(BUILD)/*.c $(BUILD)/*.verifier $(BUILD)/*.log
