@@ -30,8 +30,9 @@ fails with the expected message. A missing ``rumur`` fails the target. The
 protocol and pipeline models declare cover properties, and Rumur reports a
 cover that is never hit as an error, so a model that no longer reaches its
 interesting states fails. ``make -C model drain`` adds the drain property to
-the protocol model, which takes more than twice as long and is therefore kept
-out of the default target. None of this runs in CI.
+a smaller protocol model, with ``ACK_CAPACITY`` set to 1 by the Makefile, and
+is kept out of the default target because of its cost. None of this runs in
+CI.
 
 Protocol model
 ==============
@@ -88,7 +89,7 @@ closes it, and may stop making requests for good.
      - data packets in flight
    * - ``ACK_CAPACITY``
      - 2
-     - acknowledgements in flight
+     - acknowledgements in flight, 1 in the drain run
    * - ``CONTINUATION_CAPACITY``
      - 2
      - timer event queue entries for continuations
@@ -189,7 +190,10 @@ only on the engine and on what the peer holds, which only grows.
    * - drain (``make -C model drain``)
      - From every state, a state is reachable in which the application has
        stopped, no continuation waits, timer pending is 0 and the QP has
-       nothing outstanding or is not open.
+       nothing outstanding or is not open. A QP whose packets can never all be
+       acknowledged, and which never fails, breaks it, as does a timer event
+       or continuation that keeps posting itself. Checked with one
+       acknowledgement in flight.
 
 Abstractions
 ------------
@@ -300,7 +304,7 @@ Results
 =======
 
 The figures are those of ``make -C model THREADS=3`` and ``make -C model
-drain THREADS=3`` at commit ef3f25b, on the development machine.
+drain THREADS=3`` at commit 83e0caa, on the development machine.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +318,12 @@ drain THREADS=3`` at commit ef3f25b, on the development machine.
    * - ``protocol``
      - 8,549,568
      - 96,986,264
-     - 191
+     - 173
      - no error, all covers hit
    * - ``pipeline``
      - 1,850,300
      - 37,369,384
-     - 113
+     - 106
      - no error, all covers hit
    * - ``arbiter``
      - 1,190,205
@@ -327,22 +331,33 @@ drain THREADS=3`` at commit ef3f25b, on the development machine.
      - 6
      - no error
    * - ``drain``
-     - 8,549,568
-     - 96,986,264
-     - 509
+     - 2,717,312
+     - 27,395,560
+     - 140
      - no error, all covers hit
 
-The whole default target, compilation included, took 6 minutes, and the
-drain target 8.5 minutes. The deadlock rule and the drain property of the
-protocol model were each seen to fail once by hand at the same commit, on a
-copy in which a send did not arm the timer and the armed check was removed.
-The deadlock rule found the stuck state after 5 steps, and the drain
-property failed after 130 s with deadlock detection off. Rumur checks
-liveness only when every cover is hit, so the two covers of an owed timer
-event, which that copy cannot reach, were removed from it for the drain run.
-On a copy in which a timer event for an idle QP re-arms, timer pending never
-returns to 0 and the drain property failed after 558 s. On a copy in which
-OPEN clears timer pending, the timer pending check failed after 3 steps.
+The whole default target, compilation included, took 5.4 minutes, and the
+drain target 2.4 minutes. Rumur proves a liveness property after the search,
+on one thread, by passing over the stored states until none learns more. With
+two acknowledgements in flight, as in the protocol run, the drain run at
+commit 3a2901e explored the same 8,549,568 states in 167 s and then spent
+355 s in that pass, 8.75 minutes in all with compilation. The drain run was
+therefore cut to one acknowledgement in flight, which leaves 2,717,312
+states.
+
+The drain property was seen to fail once by hand at commit 83e0caa, on two
+copies of the drain run's model. In the first, a timer event for a QP that is
+idle or not open arms the timer again, so timer pending never returns to 0.
+The property failed after 147 s and 2,721,888 states, with a trace of 21
+steps to a QP failed by a FATAL_NAK whose timer is still armed. In the
+second, a send to an idle QP does not arm the timer and the armed check is
+removed. Rumur checks liveness only when every cover is hit, so the two
+covers of an owed timer event, which that copy cannot reach, were removed
+from it, and deadlock detection was turned off. The property failed after
+38 s and 633,520 states, with a trace of 24 steps. At commit ef3f25b the
+deadlock rule found the stuck state of the second copy, made from the
+protocol model, after 5 steps, and on a copy in which OPEN clears timer
+pending the timer pending check failed after 3 steps.
 
 Counterexamples
 ===============
@@ -488,6 +503,15 @@ effective timeout as an order of events, and the upper bound is not checked.
 Configuration changes, CONTROL.enable, resets, the init sweep, events
 of other QPs and the order between QPs are left out, as is a peer that
 discards early packets.
+
+The drain run holds one acknowledgement in flight in place of two. Its
+acknowledgements never cross, and a response that the peer makes while one
+waits is lost. The drain property is therefore not checked from states with
+two acknowledgements in flight, nor from engine states that only crossing
+acknowledgements reach. The protocol run holds those states to the safety
+checks, the deadlock rule and the covers. Any acknowledgement can be lost at
+any time, so a state with two in flight reaches one with none, but whether
+that state is among those of the drain run has not been checked.
 
 The pipeline model has three QPs in two banks and a fire mask of one QP. It
 models no context contents, so the event semantics and the outputs are left
