@@ -579,3 +579,14 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - not run
      - not measured
      - :doc:`signoff-14`
+   * - signoff-15 (358eeaa, sign-off at 1915076)
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean clone (SIGNOFF
+       PASS; all seven own checks pass)
+     - +121.7 at placement, +73.0 after the tree, +70.1 at global route,
+       +42.7 routed (flow's extraction), +56.0 at sign-off
+     - 0.0
+     - pass, +14.3 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,101 (sign-off)
+     - :doc:`signoff-15`
