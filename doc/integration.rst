@@ -9,14 +9,18 @@ on the register ring after ring reset. Ports, words and registers are
 specified in *Telde-RTX interface*, and the design in *Telde-RTX
 specification*.
 
-The figures below come from run signoff-12, ``make signoff`` of commit
-6e20488, unless a table or sentence names another source. Its sign-off
-verdict is SIGNOFF PASS, and its views are those of release 1.3, whose flow
-is that of commit 6e20488. All seven of the project's own checks pass: the
-scan shift, the four-state reset check, the SLVT share, the layer RC table,
-the hand-off views, the stage margins and the clock tree. The clock
-insertion check passes at SS, where the latest register is clocked at 322.9
-ps, within the 350 ps limit and the stage budget of 330 ps.
+The figures below come from run signoff-15, ``make signoff`` of commit
+1915076, unless a table or sentence names another source. The run built the
+flow stages at commit 358eeaa, whose flow inputs are those of 1915076, and
+ran the sign-off at 1915076. Its sign-off verdict is SIGNOFF PASS, and its
+views are those of release 1.4, whose flow is that of commit 358eeaa. All
+seven of the project's own checks pass: the scan shift, the four-state
+reset check, the SLVT share, the layer RC table, the hand-off views, the
+stage margins and the clock tree. The clock insertion check passes at SS,
+where the latest register is clocked at 305.6 ps, within the 350 ps limit
+and the stage budget of 330 ps. ``handoff/integration_figures.sh`` prints
+the figures of these notes that a new layout can change, from the build
+folder of a ``make signoff`` run.
 
 Outline and orientation
 =======================
@@ -76,13 +80,13 @@ and R180) puts the M4 pins half a track pitch and the M6 pins a quarter of a
 pitch off the kit's tracks, and no shift of the origin brings both back. The
 east edge alternates M4 and M6 pins, so in these two orientations the chip's
 router must reach some of them off track. This follows from the pin centres
-of run signoff-12 and the kit's track pattern, and has not been tried in a
+of run signoff-15 and the kit's track pattern, and has not been tried in a
 chip route.
 
 Pins
 ====
 
-The table gives the 482 signal pins of run signoff-12's final database by
+The table gives the 482 signal pins of run signoff-15's final database by
 edge, in the block's own coordinates (R0). Positions are pin centres along
 the edge, in um. Within a group the valid pin comes first, then the ready
 pin, then the data bits from bit 0, from north to south on the west and east
@@ -188,24 +192,25 @@ whose arrival lies nearest the mean register arrival, with a
 BUFx2_ASAP7_75t_R driving each input and 5 fF on each output. The
 constraints ``telde_rtx_func.sdc`` and ``telde_rtx_shift.sdc`` hold the
 budgets and look the reference register up as they are read. In run
-signoff-12 the reference register of ``clk`` at SS is
-``u_pipe.c_state[295]$_DFF_P_/CLK``, whose clock arrives 277.9 ps after the
-pin without derates, and that of ``ring_clk`` is
-``u_ring.u_port.ring_out_data[13]$_SDFF_PP0_/CLK``, at 147.2 ps. In
+signoff-15 the reference register of ``clk`` at SS is
+``u_timer.g_arm_row[50].armed[8]$_SDFF_PP0_/CLK``, whose clock arrives
+278.2 ps after the pin without derates, and that of ``ring_clk`` is
+``u_ring.u_port.u_core_reset_sync.stage2$_DFF_P_/CLK``, at 148.8 ps. In
 ``shift`` mode the reference register of ``clk`` is
-``u_intake.ack_port_data[32]$_DFF_P_/CLK``. The hand-off constraints name
-these registers. At FF the constraints choose the register again, as
-sign-off does.
+``u_pipe.r_psn_f[11]$_DFF_P_/CLK``. The hand-off constraints name these
+registers. At FF the constraints choose the register again, as sign-off
+does.
 
 The slacks below are those of the block's side of each interface against its
 budget, in ``func`` mode unless the row says otherwise. They were measured
-for these notes with OpenSTA on the final database of run signoff-12 and its
+for these notes with OpenSTA on the final database of run signoff-15 and its
 final extraction, which is the SPEF of the hand-off views, with the
-constraints above, at SS and FF, outside the sign-off command. The sign-off
-extracts the layout again with its own via resistances, so its slacks can
-differ from these by a few ps. In run signoff-5 its worst output paths at SS
-and FF lay within 1.6 ps of these figures; for this run that was not
-compared.
+constraints above, at SS and FF, outside the sign-off command. The hand-off
+constraints, which keep the SS reference register at FF, give hold slacks
+at FF within 1.1 ps of these. The sign-off extracts the layout again with
+its own via resistances, so its slacks can differ from these by a few ps.
+In run signoff-5 its worst output paths at SS and FF lay within 1.6 ps of
+these figures; for this run that was not compared.
 
 .. list-table::
    :header-rows: 1
@@ -220,81 +225,82 @@ compared.
    * - send request
      - west
      - 480
-     - 120.7
-     - 38.8
-     - ``send_req_data[46]``, ``send_req_data[1]``
+     - 220.6
+     - 43.1
+     - ``send_req_valid``, ``send_req_data[33]``
    * - grant
      - west
      - 480
-     - 138.0
-     - 45.1
-     - ``grant_ready``, ``grant_data[0]``
+     - 125.8
+     - 48.7
+     - ``grant_ready``, ``grant_data[2]``
    * - completion
      - west
      - 430
-     - 139.5
-     - 51.7
-     - ``cpl_ready`` for both
+     - 167.7
+     - 40.8
+     - ``cpl_ready``, ``cpl_data[29]``
    * - retransmit command
      - west
      - 540
-     - 84.8
-     - 46.2
-     - ``rtx_ready``, ``rtx_data[55]``
+     - 114.0
+     - 41.0
+     - ``rtx_ready``, ``rtx_data[34]``
    * - ACK event
      - east
      - 600
-     - 99.7
-     - 40.5
-     - ``ack_valid``, ``ack_data[66]``
+     - 98.3
+     - 71.8
+     - ``ack_valid``, ``ack_data[29]``
    * - ring in
      - south
      - 4,500 (``ring_clk``)
-     - 4,132.0
-     - 71.1
-     - ``ring_in_valid``, ``ring_in_data[26]``
+     - 4,195.3
+     - 78.9
+     - ``ring_in_valid``, ``ring_in_data[29]``
    * - ring out
      - south
      - 4,500 (``ring_clk``)
-     - 5,067.2
+     - 5,064.5
      - 42.1
-     - ``ring_out_data[4]``, ``ring_out_data[8]``
+     - ``ring_out_data[20]``, ``ring_out_data[18]``
    * - ``scan_in``, ``scan_out``
      - south
      - 600
-     - 108.3
-     - 40.6
-     - ``scan_out[23]``, ``scan_in[22]``
+     - 126.7
+     - 37.9
+     - ``scan_out[23]``, ``scan_in[23]``
    * - ``rst_n``, ``ring_rst_n``
      - south
      - asynchronous
-     - 1,134.7
+     - 1,120.0
      - not checked
-     - ``ring_rst_n``
+     - ``rst_n``
    * - every port in ``shift`` mode
      -
      - 4,000 (``clk`` at 10 ns)
-     - 3,022.3
-     - 16.6 (71.7 at SS)
-     - ``scan_en``, ``ring_in_data[26]``
+     - 2,359.4
+     - 19.9 (72.3 at SS)
+     - ``scan_en``, ``ring_in_data[29]``
 
 ``scan_en`` and ``test_mode`` are constant in ``func`` mode and
 ``test_mode`` in ``shift`` mode, so they are not timed there. The resets
 assert asynchronously, and only their path to the first stage of the
-synchronizer is bounded, at 1,200 ps. The smallest setup margins in ``func``
-mode are on ``rtx_ready``, ``ack_valid`` and ``send_req_data`` (84.8, 99.7
-and 120.7 ps at SS), and the smallest hold margins on ``send_req_data``,
-``ack_data`` and ``grant_data`` (38.8, 40.5 and 45.1 ps at FF).
+synchronizer is bounded, at 1,200 ps. Of the west and east interfaces, the
+smallest setup margins in ``func`` mode are on ``ack_valid``, ``rtx_ready``
+and ``grant_ready`` (98.3, 114.0 and 125.8 ps at SS), and the smallest hold
+margins on ``cpl_data``, ``rtx_data`` and ``send_req_data`` (40.8, 41.0 and
+43.1 ps at FF).
 
 In ``shift`` mode the ring-domain registers take ``clk`` through the test
 clock multiplexer, and the ring inputs are timed against ``clk``. The flow's
 own constraints give the ring inputs ``clk``'s minimum input delay of 0, so
 the hold repair of the clock tree covers these paths, and they give no
 maximum delay, so no setup path arises at the functional period. The ring
-inputs meet hold in ``shift`` mode with 16.6 ps at FF and 71.7 ps at SS, and
-in ``func`` mode with 71.1 ps at FF. The smallest hold margin of any port in
-``shift`` mode is 16.6 ps at FF, on ``ring_in_data[26]``. The sign-off of
-run signoff-12 finds no hold miss in either mode at any corner.
+inputs meet hold in ``shift`` mode with 19.9 ps at FF and 82.8 ps at SS, and
+in ``func`` mode with 78.9 ps at FF. The smallest hold margin of any port in
+``shift`` mode is 19.9 ps at FF, on ``ring_in_data[29]``. The sign-off of
+run signoff-15 finds no hold miss in either mode at any corner.
 
 Outside the block the chip must meet the following.
 
@@ -305,8 +311,8 @@ Outside the block the chip must meet the following.
 * Each such path takes at least 0 ps from the same arrival. The hold slack
   above is what the block leaves for a clock offset the other way.
 * Inputs are driven with a slew at the pin no slower than that of
-  BUFx2_ASAP7_75t_R (35.3 ps at SS on a falling ``ack_valid`` in run
-  signoff-12), with which the block's side was timed. The hand-off timing
+  BUFx2_ASAP7_75t_R (129.7 ps at SS on a rising ``send_req_valid`` in run
+  signoff-15), with which the block's side was timed. The hand-off timing
   models are written without a driving cell on the inputs, so they give each
   input's setup and hold as one value for a sharp edge at the pin, and the
   chip's analysis counts its own driver and wire up to the pin. Outputs were
@@ -323,14 +329,14 @@ Clocks
 ``clk`` (830 MHz) comes from the NIC spine. It enters on M5 at x = 3.036 um
 on the south edge, 3 um from the south-west corner. A root buffer 9.3 um
 from the pin drives the block's clock trunk on M6 and M7 to the split point,
-where two split buffers drive six branch buffers and, below them, 40 tap
+where two split buffers drive six branch buffers and, below them, 44 tap
 buffers over the clock gates and group buffers. The chip's clock tree must
 treat the pin as a sink with the block's insertion delay and clock the
 chip's registers that face the ports at the arrival of the block's reference
 register, since the port budgets count from it. The figures assume a
-BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.2 ps at SS.
+BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.3 ps at SS.
 
-.. list-table:: ``clk``, run signoff-12, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps and the stage budget of 330 ps at SS) and the hand-off timing models
+.. list-table:: ``clk``, run signoff-15, extracted, from the project's clock insertion and skew check (limits 350 ps and 80 ps and the stage budget of 330 ps at SS) and the hand-off timing models
    :header-rows: 1
    :widths: 8 20 17 12 10 33
 
@@ -341,36 +347,36 @@ BUFx2_ASAP7_75t_R driving the pin, with a slew of 29.2 ps at SS.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 260.7 to 322.9, mean 278.5
-     - 254.7 to 301.7
-     - 322.9
-     - 68.3
-     - 228.4 to 303.4 rising, 243.0 to 324.1 falling
+     - 257.5 to 305.6, mean 277.8
+     - 250.7 to 298.1
+     - 305.6
+     - 54.9
+     - 224.4 to 286.1 rising, 240.8 to 307.1 falling
    * - TT
      - not measured
      - not measured
      - not measured
      - not measured
-     - 181.2 to 244.0 rising, 193.4 to 262.5 falling
+     - 180.3 to 229.6 rising, 193.4 to 245.0 falling
    * - FF
-     - 170.0 to 219.8, mean 185.8
-     - 182.7 to 210.9
-     - 219.8
-     - 49.8
-     - 153.6 to 211.3 rising, 163.1 to 226.8 falling
+     - 168.7 to 205.4, mean 184.8
+     - 180.9 to 199.9
+     - 205.4
+     - 36.8
+     - 153.4 to 196.9 rising, 161.7 to 209.7 falling
 
-At SS the latest register, ``u_pipe.c_state[345]``, is clocked at 322.9 ps,
+At SS the latest register, ``u_pipe.c_state[174]``, is clocked at 305.6 ps,
 within the 350 ps limit and the stage budget of 330 ps that the check also
 holds at SS. Each clock gate or group buffer drives its leaf buffers
 directly. The macros' clock pins are balanced against the registers in
-passes until none changes, and lie at 254.7 to 301.7 ps at SS, against
-260.7 to 322.9 ps for the registers. The earliest macro pin sets the low end
-of the skew. Skew is within its limit at
-both corners. The load of the macro clock pins comes from the macros'
+passes until none changes, and lie at 250.7 to 298.1 ps at SS, against
+257.5 to 305.6 ps for the registers. The earliest macro pin sets the low end
+of the skew at SS, and a register sets it at FF. Skew is within its limit
+at both corners. The load of the macro clock pins comes from the macros'
 typical-only views, so the macro clock figures, and the insertion and skew
 that a macro pin sets, are estimates. The chip's clock balancing must use
-the figures of the run whose views it takes. For the views of run signoff-12
-the pin is a sink of 278.5 ps at SS and 185.8 ps at FF, the mean register
+the figures of the run whose views it takes. For the views of run signoff-15
+the pin is a sink of 277.8 ps at SS and 184.8 ps at FF, the mean register
 arrival without derates. The skew inside the block reaches the chip only
 through the port timing, which includes it.
 
@@ -378,11 +384,11 @@ through the port timing, which includes it.
 42.972 um on the south edge and clocks the 177 ring-domain registers of the
 ring node through a tree of 25 buffers and inverters. Its insertion delay
 was measured for these notes with the project's clock insertion and skew
-check on the final database and extraction of run signoff-12. In ``shift``
+check on the final database and extraction of run signoff-15. In ``shift``
 mode the ring-domain registers take ``clk`` instead, through the test clock
 multiplexer.
 
-.. list-table:: ``ring_clk``, run signoff-12
+.. list-table:: ``ring_clk``, run signoff-15
    :header-rows: 1
    :widths: 10 30 15 45
 
@@ -391,17 +397,17 @@ multiplexer.
      - skew (ps)
      - hand-off model, clock tree path at the pin (ps)
    * - SS
-     - 144.8 to 149.6, mean 147.3
-     - 4.8
-     - 105.1 to 120.3 rising, 111.4 to 134.2 falling
+     - 146.7 to 152.7, mean 148.8
+     - 6.0
+     - 106.4 to 123.1 rising, 112.6 to 136.8 falling
    * - TT
      - not measured
      - not measured
-     - 77.8 to 89.2 rising, 79.7 to 96.5 falling
+     - 78.9 to 91.4 rising, 80.9 to 98.5 falling
    * - FF
-     - 78.9 to 83.4, mean 81.3
-     - 4.5
-     - 62.5 to 72.1 rising, 62.7 to 76.6 falling
+     - 80.2 to 85.2, mean 82.1
+     - 5.0
+     - 63.6 to 73.9 rising, 63.9 to 78.3 falling
 
 Resets
 ======
@@ -527,7 +533,7 @@ flip-flop inverts, and a chain with an odd number of flip-flops inverts end
 to end. In ``func`` mode ``scan_out`` follows the last register of its chain
 and carries no test meaning.
 
-.. list-table:: chains of run signoff-12 (the build's chain report, and the chain trace that the project's scan shift check uses)
+.. list-table:: chains of run signoff-15 (the build's chain report, and the chain trace that the project's scan shift check uses)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -535,19 +541,19 @@ and carries no test meaning.
      - flip-flops each
      - end to end
      - note
-   * - 0 to 17
-     - 337
+   * - 0 to 3
+     - 339
      - inverting
      -
-   * - 18 to 23
-     - 336
+   * - 4 to 23
+     - 338
      - not inverting
-     - 8,082 flip-flops in all, the chains one flip-flop apart
+     - 8,116 flip-flops in all, the chains one flip-flop apart
 
 The project's scan shift check shifted through all 24 chains of the final
-netlist of run signoff-12 at 100 MHz and passed. In ``shift`` mode every
+netlist of run signoff-15 at 100 MHz and passed. In ``shift`` mode every
 port has a budget of 4,000 ps. The scan ports meet hold in ``shift`` mode,
-with 39.1 ps at FF and 82.9 ps at SS, and so do the ring inputs, as *Port
+with 38.4 ps at FF and 72.3 ps at SS, and so do the ring inputs, as *Port
 timing* describes.
 
 Power
@@ -558,7 +564,7 @@ and M9 mesh, and the chip grid connects to them there. Signals use M1 to M7
 only. The sign-off reports power at the typical corner (TT, 0.70 V, 25 C)
 only, from the activity of the testbench's workload run in ``func`` mode.
 
-The sign-off's total of 93.59 mW counts each macro twice. Every macro
+The sign-off's total of 93.51 mW counts each macro twice. Every macro
 instance is given its power from its Liberty view, like every other cell,
 and the sign-off then adds to it the macro power that the specification
 gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
@@ -566,7 +572,7 @@ gives for the static drop: 3.0 mW for each 256x256, 1.8 mW for each 256x128,
 macros. The table splits the total with the sign-off's power of each
 instance.
 
-.. list-table:: Power of one instance at TT, run signoff-12, sign-off power on the workload run
+.. list-table:: Power of one instance at TT, run signoff-15, sign-off power on the workload run
    :header-rows: 1
    :widths: 44 16 40
 
@@ -574,8 +580,8 @@ instance.
      - power (mW)
      - note
    * - standard cells
-     - 19.48
-     - clock tree 6.99, registers 5.58, other logic 6.91
+     - 19.40
+     - clock tree 7.16, registers 5.61, other logic 6.64
    * - 16 macros, from their Liberty views
      - 44.71
      - 4 x 256x256 9.53, 8 x 256x128 18.99, 1 x 64x256 2.38, 3 x 64x64 13.81
@@ -583,19 +589,19 @@ instance.
      - 29.40
      - counted a second time
    * - sign-off total
-     - 93.59
+     - 93.51
      - about 134 mA from 0.70 V
 
-With each macro counted once, the block takes 64.19 mW with the macros'
-Liberty power or 48.88 mW with the specification's figures. The chip's power
+With each macro counted once, the block takes 64.11 mW with the macros'
+Liberty power or 48.80 mW with the specification's figures. The chip's power
 budget should take one of these, chosen by the SRAMs that replace the
 abstract macros. Every figure with a macro in it rests on the typical-only
 SRAM views or the specification's estimates, and is an estimate. Power at SS
 and FF was not measured.
 
 The static IR drop of the block is limited to 2.5% on each rail, measured
-from its own M9 pins. The sign-off of run signoff-12 computed it at TT with
-the total of 93.59 mW, so with each macro counted twice, and with ideal
+from its own M9 pins. The sign-off of run signoff-15 computed it at TT with
+the total of 93.51 mW, so with each macro counted twice, and with ideal
 supplies on all 14 M9 stripes of each rail.
 
 .. list-table::
@@ -608,7 +614,7 @@ supplies on all 14 M9 stripes of each rail.
      - limit
      - location
    * - ``VDD``
-     - 15.2 mV (mean 2.2 mV)
+     - 15.2 mV (mean 2.3 mV)
      - 2.17%
      - 2.5%
      - ACK FIFO macro ``u_intake.u_ack_fifo_lo``, (118.5, 16.1) um
@@ -693,10 +699,10 @@ output loads and the derates, so the chip's analysis must apply its own
 on-chip variation. Each model is written in an OpenROAD session of its own
 with only its corner's libraries loaded, because with several corners loaded
 the fast model takes the slow corner's clock-to-output and hides hold misses
-at the chip level. In run signoff-5 the first clocked output arc of the
-models started at 631 ps at SS, 473 ps at TT and 384 ps at FF. The kit's
-OpenRCX rules hold one process corner, so a single SPEF serves every timing
-corner.
+at the chip level. In run signoff-15 the first clocked output arc of the
+models, that of ``ack_ready``, starts at 638.3 ps at SS, 490.2 ps at TT and
+405.1 ps at FF. The kit's OpenRCX rules hold one process corner, so a single
+SPEF serves every timing corner.
 
 The SRAM macros have only abstract views in the kit: LEF pins and
 obstructions, and Liberty at one typical corner. The GDS holds each macro as
@@ -706,8 +712,8 @@ models take no arc from the typical SRAM views. Only the load of the macro
 clock pins on the clock tree comes from them, and any figure that rests on
 those views is an estimate.
 
-On the database of run signoff-12 the target took 244 s with four threads,
-beside other runs, and every view was read back. ``make handoff-bad-input``
-gives the read-back a SPEF cut off after half of its nets, which it must
-refuse. On a copy of the views of run signoff-5 it refused a SPEF with
-35,791 of its 69,172 nets.
+On the database of run signoff-15 the target took 268 s with four threads,
+beside the sign-off command, and every view was read back.
+``make handoff-bad-input`` gives the read-back a SPEF cut off after half of
+its nets, which it must refuse. On a copy of the views of run signoff-15 it
+refused a SPEF with 35,216 of its 70,811 nets.
