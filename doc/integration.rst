@@ -180,7 +180,11 @@ R180 each ``VDD`` stripe lies west of its ``VSS`` stripe.
 Port timing
 ===========
 
-Every port is registered at its pin. The two readies of the intake,
+Every port is registered, with no logic between the pin and its register.
+The register does not always lie at the pin: in run signoff-15 the input
+buffers of ``send_req_valid`` and ``send_req_data`` lie 74 to 125 um from
+their pins, and ``ack_data[0]`` runs about 295 um to its register, which
+sets the slowest input slew below. The two readies of the intake,
 ``send_req_ready`` and ``ack_ready``, pass one gate after their register,
 which holds them low while the synchronized core reset is asserted
 (*Telde-RTX interface*, section *Reset seen at the ports*). The gate's
