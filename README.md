@@ -80,6 +80,8 @@ Open:
 - the directed case entry_wait_nak_stall fails and stays in as a listed miss: a send waits without bound behind an ACK of another QP in its order-table entry while that ACK waits for retransmit credit. The specification counts this as contention (DR-22); the requirement's 7-cycle bound holds without it;
 - the mutant proofs rest on facts of the pipeline that no proof covers (runs/mutants-2.rst), and the timer proof holds scan_en at 0;
 - power is reported at the typical corner only, and the sign-off's total counts each macro twice;
+- in run signoff-15 the input buffers of `send_req_valid` and `send_req_data` lie 74 to 125 um from their pins and `ack_data[0]` runs about 295 um to its register, so the slowest input slew at a pin is 129.7 ps with the budgets' BUFx2 driver; the port budgets are met, and whether the placement stop at overflow 0.18 moved them was not checked, since no database of signoff-12 was kept (doc/integration.rst);
+- the duplicates listing shows the port group list and its bus helper written twice in the integration figures' Tcl files (handoff/integration_layout.tcl, handoff/integration_timing.tcl), left as they are;
 - the timer cases have known limits: `timer_hold` cannot see at the ports whether the scan was held, `timer_rearm` takes the scan's phase from one lone timeout, the scoreboard judges a live deadline against the current TIMEOUT, and the protocol model checks the bound's lower side only as an order of events (runs/timer-1.rst, doc/models.rst).
 
 ## Tools
@@ -92,7 +94,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 14 minutes 12 seconds from a clean clone with an empty HOME at the release commit d722563. Later commits change only records and the README.
+It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mutants` beside the flow from synthesis through detailed placement, then the floorplan and scan checker (`make check-floorplan`) with its bad-input test (`make test-flow`), the SLVT share (`make vt-share`) and `signoff run --early` on the placed database. It took 15 minutes 51 seconds from a clean clone with an empty HOME at the release commit 408593f, at low priority beside a full run. Later commits change only documents, records, the README and the integration notes' measuring script (handoff/integration_figures.sh), which CI does not run.
 
 | target | what it builds |
 |---|---|
