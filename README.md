@@ -102,6 +102,7 @@ It runs `signoff run signoff/telde_rtx.toml --only lock,design,bench,coverage,mu
 | `make signoff` | the flow to GDS, then the sign-off command and the own checks (scan shift, four-state reset, clock insertion and skew, SLVT share, global route against extraction, hand-off views, stage margins) |
 | `make intake-cases` | the intake's directed cases at the ports (outside CI; one case fails as a listed miss) |
 | `make handoff` | the hand-off views from the final database, each read back (build/handoff) |
+| `bash handoff/integration_figures.sh BUILD_DIR` | the figures of the integration notes, measured from a build folder after `make signoff` (outside CI) |
 | `make routed-picture PICTURE_RUN="run NAME, commit HASH"` | the README's layout picture from the final database |
 | `make bench-depth64`, `make synth-depth64` | the bench and synthesis at WINDOW_DEPTH 64 (outside CI) |
 | `make mutant-proofs` | the window invariant and the equivalence proofs of the surviving mutants (outside CI) |
