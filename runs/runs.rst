@@ -590,3 +590,13 @@ Each row is one run of the flow on the full design (WINDOW_DEPTH 128, 16 macros)
      - 0 router markers; DRC and LVS pass
      - 9,101 (sign-off)
      - :doc:`signoff-15`
+   * - signoff-16 (408593f, release 1.4)
+     - plain ``make signoff`` from a clean clone (SIGNOFF PASS, 29 passed
+       with the record; all seven own checks pass)
+     - as signoff-15, whose final DEF and netlist it repeats byte for byte
+     - 0.0
+     - pass, +14.3 at FF
+     - none
+     - 0 router markers; DRC and LVS pass
+     - 9,101 (sign-off)
+     - :doc:`signoff-16`

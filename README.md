@@ -12,13 +12,13 @@ The block is signed off when one `make signoff` run gives SIGNOFF PASS and every
 
 Release 1.4 mends the timer: a timer event that came from a deadline set before a queue pair's latest arming or last progress could start a retransmit run, or put the queue pair in ERROR at a retry limit of 0, sooner than TIMEOUT after its last progress (DR-31, runs/timer-1.rst). The context word holds a timer pending bit, a send to an idle queue pair arms the timer only while no timer event is owed to it, and the timer scan judges each row against `now` as taken when the row is read. The bench's directed cases `timer_hold` and `timer_rearm` fail on the RTL before the fix and pass after it, at WINDOW_DEPTH 128 and 64, and the protocol model's counterexample `protocol_stale_timeout` fails on the old send rule. Global placement now stops at overflow 0.18, after the netlist of the fix placed at +55.1 ps against the 120 ps margin with the placer's default (runs/place-8.rst), and the tree hook makes the resizer rebuild its driver list after the clock edits, after design repair crashed in run signoff-14 (runs/signoff-14.rst).
 
-The release's figures come from run signoff-15 (runs/signoff-15.rst), `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 358eeaa with an empty build folder, whose sign-off step ran at commit 1915076 (the same flow inputs, with the three timer cases in one bench run), which wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed) and all seven own checks passed. The release's verdict is that of a plain `make signoff` of the release commit from a clean clone with an empty build folder. Release 1.3 (commit d722563, runs signoff-12 and signoff-13) gave SIGNOFF PASS with every own check passing, on the RTL before the timer fix.
+The release's figures come from run signoff-15 (runs/signoff-15.rst), `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 358eeaa with an empty build folder, whose sign-off step ran at commit 1915076 (the same flow inputs, with the three timer cases in one bench run), which wrote runs/signoff.csv: **SIGNOFF PASS** (28 passed) and all seven own checks passed. Release 1.4 is commit 408593f, which holds this record. Its verdict is that of run signoff-16 (runs/signoff-16.rst), a plain `make signoff` of it from a clean clone with an empty build folder: **SIGNOFF PASS** (29 passed, the record included) and all seven own checks passed, with the final DEF and netlist of signoff-15 byte for byte. The block is signed off at its targets. Release 1.3 (commit d722563, runs signoff-12 and signoff-13) gave SIGNOFF PASS with every own check passing, on the RTL before the timer fix.
 
 Each row names the run and the commit that gave its figure. Figures that involve the macros rest on their abstract, typical-only models and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, every own check passing | SIGNOFF PASS, 28 passed; own checks 7 of 7 pass | run signoff-15, commit 1915076 |
+| sign-off verdict | SIGNOFF PASS, every own check passing | SIGNOFF PASS, 28 passed; own checks 7 of 7 pass (29 passed with the record, 7 of 7, in the release run) | run signoff-15, commit 1915076; run signoff-16, commit 408593f |
 | core clock, slow corner (SS, 0.63 V, 100 C) | 830 MHz (1.2048 ns), sign-off setup slack 0 | +56.0 ps (`u_pipe.bypass_select[3].from_loop` to `u_pipe.x_state[57]`); both modes, every corner pass | run signoff-15 |
 | hold at sign-off, every mode and corner | 0 | pass in both modes at every corner (+14.3 ps at FF, `u_pipe.w1_state[279]` to a write data pin of `u_pipe.u_wr0`, an estimate) | run signoff-15 |
 | setup margin after placement (own stage-margins check) | 120 ps | +121.7 ps | run signoff-15 |
